@@ -528,11 +528,15 @@ A beat whose ``tlast`` comes early closes ``rx_tready`` for the next cycle,
 and the port stays closed while the frame is padded, so no window waits
 behind pad beats.
 
-In the testbench a few packets still reach 19 cycles, which is an open item.
-They follow a stall of the staging read stream in a burst. The stream
-moves one payload beat a cycle, the rate at which the ingress takes beats,
-so it makes up a stall only when the ingress pauses, and every header
-behind the stall is late by its length.
+The staging read stream moves one payload beat a cycle, the rate at which
+the ingress takes beats, so it makes up a stall only when the ingress
+pauses. Every header behind a stall in a burst is late by the stall's
+length, and it reaches 19 cycles when its window also waited in the skid
+buffer or a second stall follows. The address carries of a newly loaded
+packet do not stall the stream (section 4.4), and every run of the
+testbench with its standard seed stays within 18 cycles. The stream still
+stalls for the causes listed in section 4.4, and with other seeds a few
+packets reach 19 cycles behind them, which is an open item.
 
 4.3 Write-port bandwidth and admission control
 ----------------------------------------------
@@ -637,6 +641,23 @@ The completion unit retires records in commit order. A placed packet retires
 with its completion, once no register below the read stream holds one of its
 beats. A dropped packet retires when its record reaches the head, behind the
 completions of earlier packets.
+
+The read stream takes one item a cycle, a frame beat or the empty item of a
+zero-length frame, and the packers turn it into header and data beats. A
+header buffer's later blocks and the data walk's next block take the
+successor of the 30-bit high part of their address when the low 12 bits
+carry. Both successors are registered from the record's load port in the
+cycle of the load, so they are ready for the packet's first item and no
+beat waits for a carry after a load.
+
+Within a burst the stream holds its item for a cycle in the following
+cases:
+
+- the write slots cannot take the item's beats,
+- a flush beat left pending by full slots is still ahead of the first item
+  of an unsplit packet,
+- the data walk has just moved to a buffer whose first block has all ones
+  in its low 12 bits, so the block after it is not yet formed.
 
 5 Receive function
 ==================

@@ -99,14 +99,17 @@ module rxe_dat_packer #(
   // buffer is read from the record. The address is kept as 30 high and
   // 12 low bits, with the low part plus one and the high part's
   // successor in registers, so that no increment lies between the walk
-  // and a port. The successor follows the high part a cycle late. A
-  // carry leaves the low part at zero, so this matters only in the
-  // cycle after a load or a change of buffer, when the block after one
-  // whose low part is all ones is not ready.
+  // and a port. The successor follows the high part a cycle late, and
+  // in the cycle after a load it comes from the record's address,
+  // registered every cycle. A carry leaves the low part at zero, so
+  // only a change of buffer to a block whose low part is all ones finds
+  // the block after it not ready, for one cycle.
   logic [29:0] address_high;
   logic [11:0] address_low;
   logic [12:0] low_one;
   logic [29:0] high_next;
+  logic [29:0] load_high_next;
+  logic        loaded;
   logic        high_next_valid;
   logic [41:0] address;
   logic [11:0] remaining;
@@ -116,7 +119,7 @@ module rxe_dat_packer #(
   logic        advance;
 
   assign address          = {address_high, address_low};
-  assign address_plus_one = {low_one[12] ? high_next : address_high, low_one[11:0]};
+  assign address_plus_one = {low_one[12] ? (loaded ? load_high_next : high_next) : address_high, low_one[11:0]};
   assign address_after    = at_end ? record_address : address_plus_one;
   assign flush_ready      = at_end | ~low_one[12] | high_next_valid;
   assign advance          = item_pop & item_to_dat & (item_pre | item_full);
@@ -149,14 +152,19 @@ module rxe_dat_packer #(
   end
 
   always_ff @(posedge clk) begin
-    high_next <= high_successor(address_high);
+    high_next      <= high_successor(address_high);
+    load_high_next <= high_successor(load_address[41:12]);
   end
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
+      loaded          <= 1'b0;
       high_next_valid <= 1'b0;
-    else
-      high_next_valid <= ~walk_load & ~(advance & (at_end | low_one[12]));
+    end
+    else begin
+      loaded          <= walk_load;
+      high_next_valid <= walk_load | ~(advance & (at_end | low_one[12]));
+    end
   end
 
   // ==================================================================

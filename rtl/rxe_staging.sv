@@ -95,14 +95,22 @@ module rxe_staging
     reset <= rst;
   end
 
-  // Successor of the 30-bit high part of a block address, formed from
-  // two 15-bit halves so that neither carry chain is long
+  // Successor of the 30-bit high part of a block address. Every bit
+  // takes its carry from the ones below it in its own group of five and
+  // from the groups below that are full, so no long carry chain forms.
   function automatic logic [29:0] high_successor(input logic [29:0] value);
-    logic [14:0] upper;
-    logic [14:0] lower;
-    upper = value[29:15] + 15'd1;
-    lower = value[14:0] + 15'd1;
-    return (&value[14:0]) ? {upper, 15'd0} : {value[29:15], lower};
+    logic [5:0]  full;
+    logic [29:0] carry;
+    for (int group = 0; group < 6; group++)
+      full[group] = &value[5*group +: 5];
+    for (int index = 0; index < 30; index++) begin
+      carry[index] = 1'b1;
+      for (int lower = 5*(index/5); lower < index; lower++)
+        carry[index] = carry[index] & value[lower];
+      for (int group = 0; group < index/5; group++)
+        carry[index] = carry[index] & full[group];
+    end
+    return value ^ carry;
   endfunction
 
   // ==================================================================
@@ -367,13 +375,16 @@ module rxe_staging
 
   // The header buffer's next two blocks add to the low 12 bits of its
   // address when the packet is loaded, and take the high part's
-  // successor on a carry. That is formed over the next two cycles, a
-  // copy and then an increment, and a header beat that needs it waits.
+  // successor on a carry. The successor is registered every cycle from
+  // the load port, so it is ready in the cycle after the load and no
+  // header beat waits for it.
   logic [12:0] load_header_low_one;
   logic [12:0] load_header_low_two;
+  logic [29:0] load_header_high_next;
 
-  assign load_header_low_one = {1'b0, load_record.header_address[11:0]} + 13'd1;
-  assign load_header_low_two = {1'b0, load_record.header_address[11:0]} + 13'd2;
+  assign load_header_low_one   = {1'b0, load_record.header_address[11:0]} + 13'd1;
+  assign load_header_low_two   = {1'b0, load_record.header_address[11:0]} + 13'd2;
+  assign load_header_high_next = high_successor(load_record.header_address[41:12]);
 
   // Bytes in the header's middle beat, or in the tail of the first item,
   // S - 44 up to 64, and in the tail of the second item, S - 108
@@ -470,11 +481,11 @@ module rxe_staging
   packet_t          packet;
   logic [12:0]      header_low_one;
   logic [12:0]      header_low_two;
+  logic [29:0]      header_high_ahead;
   logic [29:0]      header_high_next;
-  logic [1:0]       header_high_phase;
+  logic             header_high_fresh;
   logic [6:0]       header_middle_count;
   logic [6:0]       header_end_count;
-  logic             header_wait;
   logic [1:0]       current_index;
   logic [9:0]       current_remaining;
   logic             current_last;
@@ -491,8 +502,6 @@ module rxe_staging
 
   logic       item_ready;
   logic [1:0] offer_normal;
-  logic       header_first_only;
-  logic       header_held;
   logic       load_ready;
   logic       pre;
 
@@ -501,15 +510,9 @@ module rxe_staging
   assign load_ready  = ~current_valid | (item_pop & current_last);
   assign load        = load_ready & (arrived | ~waiting_zero);
 
-  // Header beats of the item, less any sent ahead of its pop. While the
-  // high part's successor is being formed only a first beat, which
-  // needs no carry, is offered, and an item owing a later beat waits.
-  assign header_first_only = (current_index == 2'd0) & ~first_sent;
-  assign header_held       = current_to_hdr & ~all_sent & header_wait & ~(header_first_only & ~current_two_beats);
-
+  // Header beats of the item, less any sent ahead of its pop
   assign item_ready   = current_valid & (packet.beatless | head_valid);
   assign offer_normal = ~(item_ready & current_to_hdr & ~all_sent) ? 2'd0 :
-                        header_wait                                 ? {1'b0, header_first_only} :
                         (current_two_beats & ~first_sent)          ? 2'd2 :
                                                                      2'd1;
 
@@ -552,9 +555,9 @@ module rxe_staging
   assign two_slots = slot_free[0] & slot_free[1];
 
   // An item that steps the walk waits, and offers nothing, while the
-  // walk's next block is not ready, which is for a cycle after a load
-  // or a change of buffer at most.
-  assign own_ready = item_ready & current_to_dat & ~header_held & ~(dat_pending & current_first_dat & ~packet.split)
+  // walk's next block is not ready, which is for a cycle after a change
+  // of buffer at most.
+  assign own_ready = item_ready & current_to_dat & ~(dat_pending & current_first_dat & ~packet.split)
                    & ~((item_pre | item_full) & ~dat_flush_ready);
   assign own_flush = current_last & packet.flush;
   assign dat_offer = 2'(dat_pending) + (own_ready ? 2'(item_full) + 2'(own_flush) : 2'd0);
@@ -569,7 +572,7 @@ module rxe_staging
 
   // Every condition that holds the item back also withdraws its data
   // beats from the offer, so that no beat leaves twice.
-  assign item_pop = item_ready & (~current_to_dat | own_ready) & ~header_held & fits;
+  assign item_pop = item_ready & (~current_to_dat | own_ready) & fits;
   assign beat_pop = item_pop & ~packet.beatless;
   assign pre      = hdr_fast & one_slot & ~hdr_kill;
 
@@ -641,7 +644,7 @@ module rxe_staging
       else begin
         if (header_one & one_slot)
           first_sent <= 1'b1;
-        if (~header_held & ((header_one & ~header_two & one_slot) | (header_two & two_slots)))
+        if ((header_one & ~header_two & one_slot) | (header_two & two_slots))
           all_sent <= 1'b1;
       end
       if (arrived & ~load) begin
@@ -660,25 +663,22 @@ module rxe_staging
 
   assign item_header_low_one      = header_low_one;
   assign item_header_low_two      = header_low_two;
-  assign item_header_high_next    = header_high_next;
+  assign item_header_high_next    = header_high_fresh ? header_high_ahead : header_high_next;
   assign item_header_middle_count = header_middle_count;
   assign item_header_end_count    = header_end_count;
 
+  // The successor taken from the load port holds only for the cycle
+  // after the load, and is kept from then on. Both selects are
+  // registers, so the load enables none of the 30 bits.
   always_ff @(posedge clk) begin
-    if (header_high_phase == 2'd0)
-      header_high_next <= item_record.header_address[41:12];
-    else if (header_high_phase == 2'd1)
-      header_high_next <= high_successor(header_high_next);
+    header_high_ahead <= load_header_high_next;
+    if (header_high_fresh)
+      header_high_next <= header_high_ahead;
   end
 
   always_ff @(posedge clk) begin
-    if (reset | load)
-      header_high_phase <= 2'd0;
-    else if (header_high_phase != 2'd2)
-      header_high_phase <= header_high_phase + 2'd1;
+    header_high_fresh <= load & ~reset;
   end
-
-  assign header_wait = (header_high_phase != 2'd2) & (header_low_one[12] | header_low_two[12]);
 
   assign item_first      = current_index == 2'd0;
   assign item_second     = current_index == 2'd1;
