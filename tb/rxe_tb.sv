@@ -540,9 +540,12 @@ module rxe_tb;
     return 0;
   endfunction
 
-  // Next slot and lap in the engine's own order, with a new buffer
-  function automatic rxe_buffer engine_take(int queue, bit header, output int slot, output bit lap);
+  // Next slot and lap in the engine's own order, with a new buffer unless
+  // one is given
+  function automatic rxe_buffer engine_take(int queue, bit header, output int slot, output bit lap,
+                                            input rxe_buffer given = null);
     rxe_buffer buffer;
+    buffer = given;
     if (header) begin
       slot = engine_header_slot[queue];
       lap  = engine_header_lap[queue];
@@ -550,7 +553,8 @@ module rxe_tb;
         engine_header_lap[queue] = !engine_header_lap[queue];
       engine_header_slot[queue] = 1 - slot;
       engine_header_out[queue]++;
-      buffer = model.new_buffer(engine_header_blocks[queue], 1'b1);
+      if (buffer == null)
+        buffer = model.new_buffer(engine_header_blocks[queue], 1'b1);
     end else begin
       slot = engine_data_slot[queue];
       lap  = engine_data_lap[queue];
@@ -558,7 +562,8 @@ module rxe_tb;
         engine_data_lap[queue] = !engine_data_lap[queue];
       engine_data_slot[queue] = (slot + 1) % 4;
       engine_data_out[queue]++;
-      buffer = model.new_buffer(engine_data_min + $urandom % (engine_data_max - engine_data_min + 1), 1'b0);
+      if (buffer == null)
+        buffer = model.new_buffer(engine_data_min + $urandom % (engine_data_max - engine_data_min + 1), 1'b0);
     end
     return buffer;
   endfunction
@@ -1608,6 +1613,8 @@ module rxe_tb;
     join
     stream_stop = 1'b0;
     settle();
+
+    address_carries('{queues[12], queues[13], queues[14], queues[15]});
   endtask
 
   // Packet A of each queue races a refill offered offset cycles after its
@@ -1632,6 +1639,100 @@ module rxe_tb;
     wait_refills_settled();
     foreach (victims[k])
       send(traffic.flow_packet(0, header ? 0 : 1, victims[k], 300 + 8 * base + k));
+  endtask
+
+  // Header and data buffers whose later blocks carry out of the low 12
+  // bits of the block address, each case into another bit of the 30-bit
+  // high part. Headers of two and three beats start at low part 0xfff or
+  // 0xffe. A split packet's data buffer at 0xfff comes first or after a
+  // one-block buffer, and the last four cases are unsplit packets whose
+  // walk crosses right after its load. The model finds buffers by
+  // bisection, so they are made in rising address order, and every
+  // later buffer lies above them.
+  localparam int CARRY_CASES = 16;
+  localparam int CARRY_SPLIT = 12;
+
+  task automatic address_carries(int victims[$]);
+    int         chains[CARRY_CASES];
+    rxe_buffer  header[CARRY_CASES];
+    rxe_buffer  data[CARRY_CASES];
+    rxe_buffer  first[CARRY_CASES];
+    rxe_packet  sent[CARRY_CASES];
+    rxe_frame   frame;
+    rxe_outcome outcome;
+    longint     high;
+    int         index;
+    int         queue;
+    int         kind;
+    int         slot_a;
+    int         slot_b;
+    bit         lap_a;
+    bit         lap_b;
+    chains = '{29, 1, 5, 6, 10, 11, 15, 16, 20, 21, 25, 26, 4, 9, 14, 24};
+
+    // Buffers, lowest address first
+    model.next_address = {30'h0fff_ffff, 12'hfff};
+    data[0] = model.new_buffer(4, 1'b0);
+    model.next_address = {30'h1fff_ffff, 12'hfff};
+    header[0] = model.new_buffer(3, 1'b1);
+    for (int i = 1; i < CARRY_SPLIT; i++) begin
+      high = 64'h2000_0000 | ((64'd1 << chains[i]) - 1);
+      model.next_address = {high[29:0], (i % 3 == 2) ? 12'hffe : 12'hfff};
+      header[i] = model.new_buffer(3, 1'b1);
+    end
+    for (int i = 1; i < CARRY_CASES; i++) begin
+      high = ((i < CARRY_SPLIT) ? 64'h3000_0000 : 64'h3800_0000) | ((64'd1 << chains[i]) - 1);
+      model.next_address = {high[29:0], 12'hfff};
+      data[i] = model.new_buffer(4, 1'b0);
+    end
+    for (int i = 0; i < CARRY_CASES; i++)
+      first[i] = (i < CARRY_SPLIT && i % 2) ? model.new_buffer(1, 1'b0) : data[i];
+
+    foreach (victims[k]) begin
+      traffic.queue_paused[victims[k]] = 1'b1;
+      queue_command(victims[k], 1'b1, 0, 0);
+    end
+
+    // One case a queue in each round
+    for (int round = 0; round < CARRY_CASES / victims.size(); round++) begin
+      foreach (victims[k]) begin
+        index = round * victims.size() + k;
+        queue = victims[k];
+        if (index < CARRY_SPLIT) begin
+          void'(engine_take(queue, 1'b1, slot_a, lap_a, header[index]));
+          void'(engine_take(queue, 1'b0, slot_b, lap_b, first[index]));
+          manual_push(refill_word(queue, 1'b1, 1'b1, slot_a, lap_a, header[index], 1'b1, 1'b0, slot_b, lap_b, first[index]),
+                      header[index], first[index], null, 0);
+        end
+        if (first[index] != data[index] || index >= CARRY_SPLIT) begin
+          void'(engine_take(queue, 1'b0, slot_a, lap_a, data[index]));
+          manual_push(refill_word(queue, 1'b1, 1'b0, slot_a, lap_a, data[index], 1'b0, 1'b0, 0, 1'b0, null),
+                      data[index], null, null, 0);
+        end
+      end
+      wait_refills_settled();
+      foreach (victims[k]) begin
+        index        = round * victims.size() + k;
+        kind         = (index >= CARRY_SPLIT) ? 12 : (index % 3 == 0) ? 1 : 10;
+        frame        = traffic.find_flow(0, kind, victims[k]);
+        frame.length = frame.header_bytes() + 150 + ((first[index] != data[index]) ? 64 : 0);
+        sent[index]  = traffic.packet_from(0, frame);
+        send(sent[index]);
+      end
+      pause_queue_traffic();
+    end
+    settle();
+
+    // Every case placed as planned
+    for (int i = 0; i < CARRY_CASES; i++) begin
+      outcome = sent[i].outcome;
+      if (outcome == null || outcome.fate != FATE_PLACED || outcome.split != (i < CARRY_SPLIT)
+          || (i < CARRY_SPLIT && outcome.header_buffer != header[i])
+          || outcome.data_buffers[outcome.data_buffers.size() - 1] != data[i])
+        rxe_log::fail($sformatf("address carry case %0d was not placed in its header and data buffers", i));
+    end
+    foreach (victims[k])
+      traffic.queue_paused[victims[k]] = 1'b0;
   endtask
 
   // Waits until every manual refill is sent and settled for the model
@@ -2250,6 +2351,7 @@ module rxe_tb;
     int        t_r;
     bit        done;
     int        entries[128];
+    int        device;
     csr_order_pct = 50;
     csr_delay_pct = 30;
 
@@ -2297,31 +2399,33 @@ module rxe_tb;
       reg_read(unmapped[i], data);
     end
 
-    // Staged key and table words with partial strobes, seen through traffic
+    // Staged key and table words with partial strobes, seen through
+    // traffic of a device whose number has bit 4 set, on both lanes
+    device = 25;
     range_queues(queues, 600, 32);
-    setup_device(9, queues, 1'b1);
+    setup_device(device, queues, 1'b1);
     open_queues(queues);
     for (int w = 0; w < 10; w++)
-      reg_write(16'h1000 + 16'(64 * 9 + 4 * w), $urandom);
-    reg_write(16'h1000 + 16'(64 * 9 + 4 * 4), $urandom, 4'b0101);
-    reg_write(16'h1000 + 16'(64 * 9 + 4 * 8), $urandom, 4'b1000);
-    reg_write(16'h1000 + 16'(64 * 9 + 4 * 9), $urandom);
+      reg_write(16'h1000 + 16'(64 * device + 4 * w), $urandom);
+    reg_write(16'h1000 + 16'(64 * device + 4 * 4), $urandom, 4'b0101);
+    reg_write(16'h1000 + 16'(64 * device + 4 * 8), $urandom, 4'b1000);
+    reg_write(16'h1000 + 16'(64 * device + 4 * 9), $urandom);
     for (int g = 0; g < 32; g++) begin
-      reg_write(16'h2000 + 16'(256 * 9 + 8 * g), {6'b0, 10'(queues[$urandom % 32]), 6'b0, 10'(queues[$urandom % 32])});
-      reg_write(16'h2000 + 16'(256 * 9 + 8 * g), {6'b0, 10'(queues[$urandom % 32]), 6'b0, 10'(queues[$urandom % 32])},
+      reg_write(16'h2000 + 16'(256 * device + 8 * g), {6'b0, 10'(queues[$urandom % 32]), 6'b0, 10'(queues[$urandom % 32])});
+      reg_write(16'h2000 + 16'(256 * device + 8 * g), {6'b0, 10'(queues[$urandom % 32]), 6'b0, 10'(queues[$urandom % 32])},
                 4'b0011 << (2 * ($urandom % 2)));
-      reg_write(16'h2000 + 16'(256 * 9 + 8 * g + 4), {6'b0, 10'(queues[$urandom % 32]), 6'b0, 10'(queues[$urandom % 32])});
+      reg_write(16'h2000 + 16'(256 * device + 8 * g + 4), {6'b0, 10'(queues[$urandom % 32]), 6'b0, 10'(queues[$urandom % 32])});
     end
     traffic.flow_pool.delete();
-    used_devices = '{9};
-    devices          = '{9};
+    used_devices = '{device};
+    devices      = '{device};
     traffic.targeted     = 1'b0;
     src_gap_pct  = 30;
     fork
       stream(600, devices, all_kinds, 64, 300, 1'b0);
       begin
         for (int i = 0; i < 40; i++) begin
-          reg_read(16'h0400 + 16'(32 * 9 + 4 * ($urandom % 8)), data, 1'b0);
+          reg_read(16'h0400 + 16'(32 * device + 4 * ($urandom % 8)), data, 1'b0);
           reg_read(A_SCRATCH, data);
         end
       end
@@ -2329,13 +2433,14 @@ module rxe_tb;
     settle();
 
     // Framing faults in a count of its own for every device (2, 4, 8 or
-    // 16), so that a counter read taking bits of another device shows.
-    // Every device but 9 is disabled and drops them.
+    // 16, one more from device 16 on), so that a counter read or an
+    // event taking bits of another device shows. Every device but the
+    // one above is disabled and drops them.
     traffic.targeted = 1'b0;
     src_gap_pct      = 0;
-    for (int round = 0; round < 16; round++) begin
+    for (int round = 0; round < 17; round++) begin
       for (int d = 0; d < DEVICES; d++) begin
-        if (round < (2 << (d % 4)))
+        if (round < (2 << (d % 4)) + d / 16)
           send(traffic.framed(d, 0, 40 + $urandom % 20, 4));
       end
     end
