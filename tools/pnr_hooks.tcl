@@ -3,8 +3,15 @@
 # ------------------------------------------------------------------
 
 # After libraries, design and constraints are read
+# Setup repair goes on closing the ends within reach when the worst one
+# stays missed; without it a single far miss at placement cut the whole
+# repair short and left hundreds of other ends failing
+#
+# Every port keeps a buffer of its own, which sign-off asks for; repair
+# took the one of rfl_valid out
 proc after_load {} {
   set_effort normal
+  set_opt_config -close_reachable 1 -keep_port_buffers 1
 }
 
 # Worst paths of a placed stage, by register, for programs
