@@ -15,7 +15,8 @@ the fix taken into the Zavijava-RXE Specification and the test or run that
 covers it. Rows DR1 to DR12 come from the review of the first plan, rows
 DR13 to DR18 from the review of the revised plan, and rows DR19 to DR24 from
 the message model and the commit-pipeline model of the buffer-placement
-protocol. Testbench runs are named by their plusargs. For rows DR19 to DR24
+protocol. Rows DR25 to DR27 were found in layout runs and seeded bench
+runs. Testbench runs are named by their plusargs. For rows DR19 to DR24
 the testbench case is given with the run that is to hold it, and a case
 marked planned needs a run that the testbench does not have.
 
@@ -291,6 +292,41 @@ marked planned needs a run that the testbench does not have.
        ``+test=refill``: refills to queue r taken every cycle while
        ``QUEUE_CMD`` runs on a queue q of r's bank, every refill of r seen
        by later frames of r and q's six slots empty afterwards
+   * - DR25
+     - ``rx_tready`` decided a cycle ahead from registered state alone let
+       in a beat whose window could not dispatch in time, and one header
+       then reached 19 cycles. The exact decision depends on the same
+       cycle's ``rx_tvalid``, ``rx_tlast`` and ``rx_tuser``, which broke the
+       port rule of Specification section 3.3 and missed placed timing by up
+       to 101 ps.
+     - medium
+     - The next value is formed from registered state for each value of the
+       three inputs, which only select among the candidates at the flop.
+       Section 3.3 states the exception.
+     - Placed timing at the slow corner (run R10). ``+test=parse`` and the
+       header limit asserted on every packet
+   * - DR26
+     - A unit region kept through legalization pushed every repair buffer
+       of its nets to the region's edge, where chains of them ran up to
+       800 um, and placed slack swung by up to 300 ps between runs of
+       similar inputs.
+     - high
+     - The regions guide global placement only and are removed before
+       legalization and repair. The refill and completion pins moved east
+       of the memory rows, with their input registers under them.
+     - Placed timing at the slow corner (runs R9 and R10)
+   * - DR27
+     - A split packet's flush beat held for want of a write slot ahead of an
+       unsplit packet, or a data walk entering a buffer whose first block
+       ends in all ones in its low 12 bits, delayed later headers to 19
+       cycles.
+     - high
+     - An unsplit first item may leave in the cycle of the held beat, and
+       the next buffer's address and its successor are registered ahead.
+       A one-block buffer followed at once by such a buffer can still hold
+       the stream a cycle; the case was not seen in 120 seeded runs.
+     - ``+test=parse``, ``+test=ctl_reset`` and ``+test=refill`` with the
+       header limit asserted on every packet, seeds 1 to 10 of every run
 
 2 Smaller points
 ================

@@ -283,14 +283,16 @@ at the tile's registers. The share inside the tile is kept for the route
 between pin and flop by the following design rules.
 
 - Every input port reaches its first register through at most three gate
-  levels.
+  levels, except for the ``rx_tready`` select below.
 - Every output port is driven straight from a register.
 - A ready input only enables the hold of its own output register. It never
   enters a decision, which uses registered state such as the previous
   cycle's acceptance.
-- ``rx_tready`` is a register whose next value does not depend on the same
-  cycle's ``rx_tvalid``, ``rx_tlast`` or ``rx_tuser``. A skid buffer takes
-  the beats that arrive after a decision.
+- ``rx_tready`` is a register. Its next value is formed from registered
+  state once for each value of ``rx_tvalid``, ``rx_tlast`` and the length
+  compare on ``rx_tuser`` (longer than 64 bytes), and these inputs only
+  select among the eight candidates at the flop. A skid buffer takes the
+  beats that arrive after a decision.
 
 The budgets are shown below.
 
@@ -530,13 +532,11 @@ behind pad beats.
 
 The staging read stream moves one payload beat a cycle, the rate at which
 the ingress takes beats, so it makes up a stall only when the ingress
-pauses. Every header behind a stall in a burst is late by the stall's
-length, and it reaches 19 cycles when its window also waited in the skid
-buffer or a second stall follows. The address carries of a newly loaded
-packet do not stall the stream (section 4.4), and every run of the
-testbench with its standard seed stays within 18 cycles. The stream still
-stalls for the causes listed in section 4.4, and with other seeds a few
-packets reach 19 cycles behind them, which is an open item.
+pauses, and every header behind a stall in a burst is late by the stall's
+length. The back end is therefore built so that the stream holds an item
+only when the write slots cannot take all of its beats, or for one rare
+case of the data walk (section 4.4). With both write ports ready, the slots
+are short only when three beats are due in one cycle.
 
 4.3 Write-port bandwidth and admission control
 ----------------------------------------------
@@ -646,18 +646,20 @@ The read stream takes one item a cycle, a frame beat or the empty item of a
 zero-length frame, and the packers turn it into header and data beats. A
 header buffer's later blocks and the data walk's next block take the
 successor of the 30-bit high part of their address when the low 12 bits
-carry. Both successors are registered from the record's load port in the
-cycle of the load, so they are ready for the packet's first item and no
-beat waits for a carry after a load.
+carry. The successors are registered every cycle from the record's load
+port, so they are ready for the packet's first item. The data walk takes
+the next data buffer's successor over two cycles, a copy of its address and
+then an increment. The successor is therefore late only when the walk
+enters a buffer of one block and leaves it in the next cycle. If the buffer
+after it holds more than one block and the first has all ones in its low 12
+bits, the stream then holds its item for a cycle.
 
-Within a burst the stream holds its item for a cycle in the following
-cases:
-
-- the write slots cannot take the item's beats,
-- a flush beat left pending by full slots is still ahead of the first item
-  of an unsplit packet,
-- the data walk has just moved to a buffer whose first block has all ones
-  in its low 12 bits, so the block after it is not yet formed.
+The flush beat of a packet's last item that finds no free write slot is
+held in the data packer and leaves ahead of the next item's data beats. The
+merged beat of an unsplit packet's first item can leave in the same cycle,
+with the virtio-net header in its first 20 bytes, so the held beat delays
+no packet. Apart from that case of the data walk, the stream holds its item
+only when the write slots cannot take all of its beats.
 
 5 Receive function
 ==================
@@ -1406,8 +1408,14 @@ south.
 - The 28 cache and queue-state memories stand in three rows in the northern
   half of the core, each row at most 209 um wide and pushed against the west
   edge, with their pin edges facing shared channels. The commit and refill
-  logic sits in the channels and south of the rows, below the refill and
-  completion pins on the north edge.
+  logic sits in the channels and south of the rows.
+- The refill and completion pins stand on the north edge east of the
+  queue-state column, over free rows, and the registers that take the
+  ``rfl_`` and ``cpl_ready`` inputs are placed under them. The 400 ps port
+  budget then covers only the wire to the edge, and the register's cycle
+  covers the wire to the commit logic. Over the memory rows, buffers
+  could stand only in the channels, and the inputs missed by up to 220 ps
+  at placement.
 - A strip of at least 20 um along the east edge beside the cache rows is kept
   for logic.
 - The staging memories form one row along the south edge, written from the
@@ -1466,9 +1474,9 @@ listed below.
      - 6.6
    * - ``rfl_`` refill and ``cpl_`` completion
      - 196
-     - north
+     - north, east of the queue-state column
      - M5
-     - 0.8
+     - 3.8
    * - clocks and resets
      - 4
      - south, within 40 um of the southwest corner

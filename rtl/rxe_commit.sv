@@ -883,7 +883,7 @@ module rxe_commit
 
   // The buffer is sized for the bubble travel; a bank that cannot drain
   // asks for bubbles well before the last entry
-  a_wb_room : assert property (@(posedge clk) disable iff (rst) !(wb_insert && !wb_match_any && !wb_free_found));
+  a_wb_room : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(wb_insert && !wb_match_any && !wb_free_found));
 
   // ==================================================================
   // Bubble requests

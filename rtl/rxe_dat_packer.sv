@@ -57,14 +57,22 @@ module rxe_dat_packer #(
     reset <= rst;
   end
 
-  // Successor of the 30-bit high part of a block address, formed from
-  // two 15-bit halves so that neither carry chain is long
+  // Successor of the 30-bit high part of a block address. Every bit
+  // takes its carry from the ones below it in its own group of five and
+  // from the groups below that are full, so no long carry chain forms.
   function automatic logic [29:0] high_successor(input logic [29:0] value);
-    logic [14:0] upper;
-    logic [14:0] lower;
-    upper = value[29:15] + 15'd1;
-    lower = value[14:0] + 15'd1;
-    return (&value[14:0]) ? {upper, 15'd0} : {value[29:15], lower};
+    logic [5:0]  full;
+    logic [29:0] carry;
+    for (int group = 0; group < 6; group++)
+      full[group] = &value[5*group +: 5];
+    for (int index = 0; index < 30; index++) begin
+      carry[index] = 1'b1;
+      for (int lower = 5*(index/5); lower < index; lower++)
+        carry[index] = carry[index] & value[lower];
+      for (int group = 0; group < index/5; group++)
+        carry[index] = carry[index] & full[group];
+    end
+    return value ^ carry;
   endfunction
 
   // ==================================================================
@@ -99,30 +107,43 @@ module rxe_dat_packer #(
   // buffer is read from the record. The address is kept as 30 high and
   // 12 low bits, with the low part plus one and the high part's
   // successor in registers, so that no increment lies between the walk
-  // and a port. The successor follows the high part a cycle late, and
-  // in the cycle after a load it comes from the record's address,
-  // registered every cycle. A carry leaves the low part at zero, so
-  // only a change of buffer to a block whose low part is all ones finds
-  // the block after it not ready, for one cycle.
+  // and a port. A carry leaves the low part at zero, so the successor is
+  // needed only in the cycle after a load or a change of buffer, and it
+  // comes from a register that follows the load port or the next
+  // buffer's address. The next buffer's successor takes two cycles,
+  // a copy and then an increment, so that no increment follows the
+  // record read. It is late only when the walk leaves a buffer of one
+  // block at once, and a new buffer whose first block has all ones in
+  // its low part then holds the stream for a cycle.
   logic [29:0] address_high;
   logic [11:0] address_low;
   logic [12:0] low_one;
   logic [29:0] high_next;
   logic [29:0] load_high_next;
+  logic [29:0] buffer_high;
+  logic [29:0] buffer_high_next;
   logic        loaded;
-  logic        high_next_valid;
+  logic        changed;
+  logic        changed_late;
+  logic        kept;
+  logic [29:0] successor;
   logic [41:0] address;
   logic [11:0] remaining;
   logic        at_end;
   logic [41:0] address_plus_one;
   logic [41:0] address_after;
   logic        advance;
+  logic        leave;
+
+  // One-hot select of the successor, so that it stays one gate deep
+  assign successor = ({30{loaded}} & load_high_next) | ({30{changed}} & buffer_high_next) | ({30{kept}} & high_next);
 
   assign address          = {address_high, address_low};
-  assign address_plus_one = {low_one[12] ? (loaded ? load_high_next : high_next) : address_high, low_one[11:0]};
+  assign address_plus_one = {low_one[12] ? successor : address_high, low_one[11:0]};
   assign address_after    = at_end ? record_address : address_plus_one;
-  assign flush_ready      = at_end | ~low_one[12] | high_next_valid;
+  assign flush_ready      = at_end | ~low_one[12] | ~changed_late;
   assign advance          = item_pop & item_to_dat & (item_pre | item_full);
+  assign leave            = ~walk_load & advance & at_end;
 
   // The buffer index held is that of the next buffer, the one read
   always_ff @(posedge clk) begin
@@ -152,19 +173,20 @@ module rxe_dat_packer #(
   end
 
   always_ff @(posedge clk) begin
-    high_next      <= high_successor(address_high);
-    load_high_next <= high_successor(load_address[41:12]);
+    high_next        <= high_successor(address_high);
+    load_high_next   <= high_successor(load_address[41:12]);
+    buffer_high      <= record_address[41:12];
+    buffer_high_next <= high_successor(buffer_high);
   end
 
+  // The next buffer's successor is ready when the record read has held
+  // that buffer for two cycles, so whenever the buffer left was entered
+  // before the last cycle
   always_ff @(posedge clk) begin
-    if (reset) begin
-      loaded          <= 1'b0;
-      high_next_valid <= 1'b0;
-    end
-    else begin
-      loaded          <= walk_load;
-      high_next_valid <= walk_load | ~(advance & (at_end | low_one[12]));
-    end
+    loaded       <= walk_load;
+    changed      <= leave & kept;
+    changed_late <= leave & ~kept;
+    kept         <= ~walk_load & ~(advance & at_end);
   end
 
   // ==================================================================
@@ -212,7 +234,9 @@ module rxe_dat_packer #(
 
   logic [511:0] previous_beat;
   logic [159:0] header;
-  logic [511:0] merge_previous;
+  logic [511:0] behind_header;
+  logic [511:0] first_previous;
+  logic [511:0] second_previous;
   logic [63:0]  keep;
   logic [63:0]  pending_keep;
   logic [63:0]  first_take_previous;
@@ -233,9 +257,12 @@ module rxe_dat_packer #(
     header[131:128] = record_report;
   end
 
-  // An unsplit packet's first item never meets a pending flush beat,
-  // so only the first beat merges behind the header.
-  assign merge_previous = (~pending & first_unsplit) ? {previous_beat[511:160], header} : previous_beat;
+  // The merged beat of an unsplit packet's first item goes second when
+  // a pending flush beat leaves ahead of it, so both beats can take the
+  // header in place of the previous register's low bytes.
+  assign behind_header   = {previous_beat[511:160], header};
+  assign first_previous  = (~pending & first_unsplit) ? behind_header : previous_beat;
+  assign second_previous = first_unsplit ? behind_header : previous_beat;
 
   // Byte i of a merged beat comes from the earlier frame beat while
   // i + r < 64. Each beat is the pending flush beat, the merged one or
@@ -288,10 +315,10 @@ module rxe_dat_packer #(
   assign own_address = item_full ? address : flush_address;
 
   assign first_tag      = pending ? pending_tag : item_tag;
-  assign first_data     = (merge_previous & first_previous_bits) | (rotated & first_rotated_bits);
+  assign first_data     = (first_previous & first_previous_bits) | (rotated & first_rotated_bits);
   assign first_address  = pending ? pending_address : own_address;
   assign first_strobe   = pending ? pending_strobe : own_strobe;
-  assign second_data    = (previous_beat & second_previous_bits) | (rotated & second_rotated_bits);
+  assign second_data    = (second_previous & second_previous_bits) | (rotated & second_rotated_bits);
   assign second_address = pending ? own_address : flush_address;
   assign second_strobe  = pending ? own_strobe : last_strobe;
 

@@ -333,7 +333,7 @@ module rxe_ingress
   assign two_beats   = seen_length <= 16'd128;
   assign port_first  = seen_accept ? seen_last : before_first;
   assign port_second = seen_accept ? before_first && !seen_last && seen_long : before_second;
-  assign port_long   = rx_tuser[20:5] > 16'd64;
+  assign port_long   = |rx_tuser[20:12] || (rx_tuser[11] && |rx_tuser[10:5]);
 
   always_comb begin
     if (!seen_accept) begin
@@ -381,7 +381,6 @@ module rxe_ingress
   logic         staged_last;
   logic         staging_end;
   logic         completes;
-  logic [63:0]  tail;
   logic [63:0]  byte_mask;
   logic [511:0] beat_data;
 
@@ -390,7 +389,25 @@ module rxe_ingress
   assign first_at_hand = first && head_valid;
   assign length        = first ? head_length : frame_length;
   assign device        = first ? head.user[4:0] : frame_device;
-  assign tail          = tail_mask(length[5:0]);
+
+  // Byte masks of a first beat in either entry and of a later beat are
+  // formed from registers, and the entry select comes after them, so
+  // that it does not pass through the length compares.
+  logic [1:0][63:0] first_mask;
+  logic [1:0][63:0] first_run;
+  logic [63:0]      frame_mask;
+
+  for (genvar i = 0; i < 2; i++) begin : g_entry_mask
+    logic [15:0] entry_length;
+
+    assign entry_length  = entry[i].user[20:5];
+    assign first_mask[i] = (entry_length == 16'd0) ? '0 :
+                           (entry_length <= 16'd64) ? tail_mask(entry_length[5:0]) : '1;
+    assign first_run[i]  = run_mask(entry_length[5:0]);
+  end
+
+  assign frame_mask = !frame_staged     ? '0 :
+                      frame_staged_last ? tail_mask(frame_length[5:0]) : '1;
 
   always_comb begin
     if (first) begin
@@ -404,10 +421,7 @@ module rxe_ingress
       completes   = frame_second && frame_staged;
     end
     staging_end = !staged || staged_last;
-    byte_mask   = '0;
-    if (staged) begin
-      byte_mask = staged_last ? tail : '1;
-    end
+    byte_mask   = first ? first_mask[read_slot_control] : frame_mask;
     if (pad_active) begin
       beat_data = '0;
     end
@@ -532,49 +546,12 @@ module rxe_ingress
   assign maybe_first    = port_first || (rx_tready && expected_last);
   assign admit_next     = !(maybe_first && (frames_full || owed_full));
 
-  // A beat that completes a window is let in only if it will dispatch
-  // by the second cycle after its acceptance. The next beat is known by
-  // its frame position, and by its length when it is held at the port.
-  // A first beat not yet seen may end early, and its window then goes
-  // with the first pad beat, a cycle after the beat is taken, so such a
-  // beat is held to that stricter test. Other beats are not held.
-  logic port_accept;
-  logic port_held;
-  logic next_first;
-  logic next_window;
-  logic held_short;
-  logic held_early;
-  logic unseen_first;
-  logic need_soon;
-  logic need_pad;
-  logic window_ready;
-
-  assign port_accept  = rx_tvalid && rx_tready;
-  assign port_held    = rx_tvalid && !rx_tready;
-  assign next_first   = port_accept ? rx_tlast : port_first;
-  assign next_window  = port_accept ? port_first && !rx_tlast && port_long : port_second;
-  assign held_short   = port_held && port_first && !port_long;
-  assign held_early   = port_held && port_first && port_long && rx_tlast;
-  assign unseen_first = next_first && !port_held;
-  assign need_soon    = next_window || held_short;
-  assign need_pad     = unseen_first || held_early;
-
   // A beat that ends its frame early closes the port until its padding
-  // is under way, so that no window waits behind the pad beats
-  logic pad_close;
+  // is under way, so that no window waits behind the pad beats. The
+  // terms that read the port are added where the flag is registered.
+  logic ready_state;
 
-  assign pad_close = (port_accept && port_early) || |(entry_valid & entry_pad);
-
-  // The port closes on the reset input itself, a cycle ahead of the
-  // local copy, so that it is low as soon as the tile is in reset
-  always_ff @(posedge clk) begin
-    if (rst || local_reset) begin
-      rx_tready <= 1'b0;
-    end
-    else begin
-      rx_tready <= core_open && room_next && !pad_next && !pad_close && admit_next && window_ready;
-    end
-  end
+  assign ready_state = core_open && room_next && !pad_next && !(|(entry_valid & entry_pad)) && admit_next;
 
   // ==================================================================
   // Admission
@@ -642,7 +619,7 @@ module rxe_ingress
   logic       error_so_far;
 
   assign keep_full = &head.keep;
-  assign keep_run  = head.keep == run_mask(length[5:0]);
+  assign keep_run  = head.keep == (first ? first_run[read_slot_control] : run_mask(frame_length[5:0]));
   assign high_zero = first ? head_length[15:6] == 10'd0 : frame_high_zero;
   assign high_one  = first ? head_length[15:6] == 10'd1 : frame_high_one;
 
@@ -1001,11 +978,6 @@ module rxe_ingress
   logic [3:0]       lanes_still;
   logic [3:0]       lanes_moved;
   logic [2:0]       clear_at;
-  logic             ahead_kept;
-  logic             ahead_taken;
-  logic             ready_kept;
-  logic             ready_taken;
-  logic             ready_moved;
 
   assign turn_after = {lane_turn[LANES-2:0], lane_turn[LANES-1]};
   assign turn_later = {turn_after[LANES-2:0], turn_after[LANES-1]};
@@ -1016,20 +988,99 @@ module rxe_ingress
   assign lanes_moved = {LANES > 2, LANES > 2 && lane_within(turn_later, lane_busy, 2'd2),
                         lane_within(turn_after, lane_busy, 2'd2), lane_within(turn_after, lane_busy, 2'd1)};
 
+  // Bubble totals of 0 and at most 1, from the count and the requests
+  // directly, so that no adder lies ahead of the ready flag
+  logic requests_none;
+  logic requests_one;
+
+  assign requests_none = bubble_request == 3'd0 && !key_asking;
+  assign requests_one  = !((bubble_request[0] && bubble_request[1]) || (bubble_request[0] && bubble_request[2])
+                        || (bubble_request[1] && bubble_request[2])
+                        || (key_asking && (bubble_request[0] || bubble_request[1] || bubble_request[2])));
+
   assign clear_at[0] = bubbles == 4'd0;
-  assign clear_at[1] = bubble_total == 5'd0;
-  assign clear_at[2] = bubble_total <= 5'd1 && bubble_req == 3'd0 && !key_bubble;
+  assign clear_at[1] = bubbles <= 4'd1 && requests_none;
+  assign clear_at[2] = ((bubbles <= 4'd1 && requests_one) || (bubbles == 4'd2 && requests_none))
+                    && bubble_req == 3'd0 && !key_bubble;
 
-  // The window left in the skid buffer, or the one the port takes now
-  assign ahead_kept  = (entry_valid[read_slot_control] && entry_window[read_slot_control])
-                    || (port_accept && port_window);
-  assign ahead_taken = (entry_valid[!read_slot_control] && entry_window[!read_slot_control])
-                    || (port_accept && port_window);
+  // Windows left in the skid buffer, before the port's beat
+  logic window_kept;
+  logic window_taken;
 
-  assign ready_kept   = window_fits(ahead_kept, lanes_still, clear_at, need_soon, need_pad);
-  assign ready_taken  = window_fits(ahead_taken, lanes_still, clear_at, need_soon, need_pad);
-  assign ready_moved  = window_fits(ahead_taken, lanes_moved, clear_at, need_soon, need_pad);
-  assign window_ready = dispatch ? ready_moved : take ? ready_taken : ready_kept;
+  assign window_kept  = entry_valid[read_slot_control] && entry_window[read_slot_control];
+  assign window_taken = entry_valid[!read_slot_control] && entry_window[!read_slot_control];
+
+  // ==================================================================
+  // Port ready
+  // ==================================================================
+
+  // A beat that completes a window is let in only if it will dispatch
+  // by the second cycle after its acceptance. The next beat is known by
+  // its frame position, and by its length when it is held at the port.
+  // A first beat not yet seen may end early, and its window then goes
+  // with the first pad beat, a cycle after the beat is taken, so such a
+  // beat is held to that stricter test. Other beats are not held.
+  //
+  // The port's rx_tvalid, rx_tlast and length arrive late, so the ready
+  // flag is formed for each of their values from registers and they
+  // only select it at the flop. Case bits are {valid, last, long}.
+  logic [7:0] ready_case;
+
+  for (genvar c = 0; c < 8; c++) begin : g_ready_case
+    localparam bit VALID = (c / 4) % 2 == 1;
+    localparam bit LAST  = (c / 2) % 2 == 1;
+    localparam bit LONG  = c % 2 == 1;
+
+    logic accept;
+    logic held;
+    logic window;
+    logic early;
+    logic next_first;
+    logic next_window;
+    logic need_soon;
+    logic need_pad;
+    logic ahead_kept;
+    logic ahead_taken;
+    logic window_ready;
+
+    assign accept      = VALID && rx_tready;
+    assign held        = VALID && !rx_tready;
+    assign window      = port_first ? !LONG : port_second;
+    assign early       = LAST && (port_first ? LONG : !expected_last);
+    assign next_first  = accept ? LAST : port_first;
+    assign next_window = accept ? port_first && !LAST && LONG : port_second;
+    assign need_soon   = next_window || (held && port_first && !LONG);
+    assign need_pad    = (next_first && !held) || (held && port_first && LONG && LAST);
+    assign ahead_kept  = window_kept || (accept && window);
+    assign ahead_taken = window_taken || (accept && window);
+
+    assign window_ready = dispatch ? window_fits(ahead_taken, lanes_moved, clear_at, need_soon, need_pad)
+                        : take     ? window_fits(ahead_taken, lanes_still, clear_at, need_soon, need_pad)
+                        :            window_fits(ahead_kept, lanes_still, clear_at, need_soon, need_pad);
+
+    assign ready_case[c] = ready_state && !(accept && early) && window_ready;
+  end
+
+  // The length goes last, and an idle port selects the same flag for
+  // any rx_tlast and rx_tuser
+  logic ready_long;
+  logic ready_short;
+  logic ready_next;
+
+  assign ready_long  = rx_tvalid ? (rx_tlast ? ready_case[7] : ready_case[5]) : ready_case[0];
+  assign ready_short = rx_tvalid ? (rx_tlast ? ready_case[6] : ready_case[4]) : ready_case[0];
+  assign ready_next  = port_long ? ready_long : ready_short;
+
+  // The port closes on the reset input itself, a cycle ahead of the
+  // local copy, so that it is low as soon as the tile is in reset
+  always_ff @(posedge clk) begin
+    if (rst || local_reset) begin
+      rx_tready <= 1'b0;
+    end
+    else begin
+      rx_tready <= ready_next;
+    end
+  end
 
   // ==================================================================
   // Key memories

@@ -189,7 +189,7 @@ module rxe_refill
     end
   end
 
-  a_queue_room : assert property (@(posedge clk) disable iff (rst) overfull == '0);
+  a_queue_room : assert property (@(posedge clk) disable iff (rst !== 1'b0) overfull == '0);
 
   // ==================================================================
   // Ready

@@ -534,9 +534,8 @@ module rxe_staging
   // registers of the ports, the item's tags and the pending flush beat.
   // Header beats take slots first, then the pending flush beat, the
   // item's merged beat and its flush beat, which may stay behind in the
-  // pending register. An unsplit packet's first item waits for the
-  // pending beat to leave. The counts are spelt out as flags, so that
-  // the choice stays a few gates deep.
+  // pending register. The counts are spelt out as flags, so that the
+  // choice stays a few gates deep.
   logic one_slot;
   logic two_slots;
   logic rest_one;
@@ -555,10 +554,9 @@ module rxe_staging
   assign two_slots = slot_free[0] & slot_free[1];
 
   // An item that steps the walk waits, and offers nothing, while the
-  // walk's next block is not ready, which is for a cycle after a change
-  // of buffer at most.
-  assign own_ready = item_ready & current_to_dat & ~(dat_pending & current_first_dat & ~packet.split)
-                   & ~((item_pre | item_full) & ~dat_flush_ready);
+  // walk's next block is not ready, which is for a cycle at most after
+  // the walk leaves a buffer of one block.
+  assign own_ready = item_ready & current_to_dat & ~((item_pre | item_full) & ~dat_flush_ready);
   assign own_flush = current_last & packet.flush;
   assign dat_offer = 2'(dat_pending) + (own_ready ? 2'(item_full) + 2'(own_flush) : 2'd0);
 
@@ -697,10 +695,10 @@ module rxe_staging
   // Assertions
   // ==================================================================
 
-  a_record_wait : assert property (@(posedge clk) disable iff (reset)
+  a_record_wait : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(arrived && !load && waiting == WAIT_BITS'(PACKETS_MAX)));
 
-  a_pop_current : assert property (@(posedge clk) disable iff (reset)
+  a_pop_current : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     item_pop |-> current_valid);
 
 endmodule

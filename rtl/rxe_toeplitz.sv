@@ -46,13 +46,19 @@ module rxe_toeplitz (
   // the next packet's key can load.
   // Each key bit and each chunk bit feeds 32 parity trees, so window
   // and chunk stand in two copies, one for each half of the hash, to
-  // halve the fanout ahead of the trees.
-  logic [318:0] key_bits;
+  // halve the fanout ahead of the trees. Each window also holds the sum
+  // of every two neighbouring key bits, and the chunk holds each pair of
+  // input bits as three selects, for the pair terms below.
+  logic [318:0]  key_bits;
   logic [174:16] key_high;
   logic [158:0]  key_low;
-  logic [143:0]  chunk_high;
-  logic [143:0]  chunk_low;
-  logic [143:0]  input_rest;
+  logic [174:17] pair_high;
+  logic [158:1]  pair_low;
+  logic [174:16] window_high;
+  logic [158:0]  window_low;
+  logic [215:0]  chunk_high;
+  logic [215:0]  chunk_low;
+  logic [215:0]  input_rest;
   logic          unused_key_bit;
 
   assign unused_key_bit = key[0];
@@ -63,22 +69,33 @@ module rxe_toeplitz (
     end
   end
 
+  assign window_high = start ? key_bits[318:160] : key_bits[174:16];
+  assign window_low  = start ? key_bits[302:144] : key_bits[158:0];
+
   always_ff @(posedge clk) begin
-    if (start) begin
-      key_high <= key_bits[318:160];
-      key_low  <= key_bits[302:144];
-    end
-    else if (step[0]) begin
-      key_high <= key_bits[174:16];
-      key_low  <= key_bits[158:0];
+    if (start || step[0]) begin
+      key_high  <= window_high;
+      key_low   <= window_low;
+      pair_high <= window_high[174:17] ^ window_high[173:16];
+      pair_low  <= window_low[158:1] ^ window_low[157:0];
     end
   end
 
+  // Selects of the pair terms, {both, first only, second only} a pair
+  function automatic logic [215:0] pair_selects(input logic [143:0] bits);
+    logic [215:0] selects;
+    for (int m = 0; m < 72; m++) begin
+      selects[215-3*m -: 3] = {bits[143-2*m] & bits[142-2*m], bits[143-2*m] & !bits[142-2*m],
+                               !bits[143-2*m] & bits[142-2*m]};
+    end
+    return selects;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (start) begin
-      chunk_high <= data[287:144];
-      chunk_low  <= data[287:144];
-      input_rest <= data[143:0];
+      chunk_high <= pair_selects(data[287:144]);
+      chunk_low  <= pair_selects(data[287:144]);
+      input_rest <= pair_selects(data[143:0]);
     end
     else if (step[0]) begin
       chunk_high <= input_rest;
@@ -91,39 +108,47 @@ module rxe_toeplitz (
   // ==================================================================
 
   // Hash bit 31-b is the parity of the chunk against key bits b to
-  // b+143 of the window, which is bits 174-b down to 31-b.
+  // b+143 of the window, which is bits 174-b down to 31-b. Chunk bits
+  // are taken in pairs, and each pair selects none, one or the sum of
+  // its two key bits, which halves the leaves of every tree.
+  function automatic logic [71:0] pair_terms(input logic [215:0] selects, input logic [143:0] window,
+                                             input logic [143:1] pair);
+    logic [71:0] terms;
+    for (int m = 0; m < 72; m++) begin
+      terms[71-m] = (selects[215-3*m] & pair[143-2*m]) | (selects[214-3*m] & window[143-2*m])
+                  | (selects[213-3*m] & window[142-2*m]);
+    end
+    return terms;
+  endfunction
+
+  // The sum of the steps is kept in one register, which takes its own
+  // value back in step 1 as one more leaf of each tree
+  logic [31:0] sum;
+  logic [31:0] carried;
   logic [31:0] step_hash;
+
+  assign carried = step[1] ? sum : '0;
 
   always_comb begin
     for (int b = 0; b < 16; b++) begin
-      step_hash[31-b] = ^(chunk_high & key_high[174-b -: 144]);
+      step_hash[31-b] = ^{pair_terms(chunk_high, key_high[174-b -: 144], pair_high[174-b -: 143]), carried[31-b]};
     end
     for (int b = 16; b < 32; b++) begin
-      step_hash[31-b] = ^(chunk_low & key_low[174-b -: 144]);
-    end
-  end
-
-  // ==================================================================
-  // Accumulator
-  // ==================================================================
-
-  // The last step goes to the output register, which reads zero
-  // outside the result cycle so the lane outputs merge with an OR
-  logic [31:0] partial;
-
-  always_ff @(posedge clk) begin
-    if (step[0]) begin
-      partial <= step_hash;
+      step_hash[31-b] = ^{pair_terms(chunk_low, key_low[174-b -: 144], pair_low[174-b -: 143]), carried[31-b]};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step[1]) begin
-      hash <= partial ^ step_hash;
-    end
-    else begin
-      hash <= '0;
-    end
+    sum <= step_hash;
   end
+
+  // ==================================================================
+  // Result
+  // ==================================================================
+
+  // The hash reads zero outside the result cycle, so the lane outputs
+  // merge with an OR. The gate stands after the sum register, where
+  // the path has time, and not ahead of it.
+  assign hash = done ? sum : '0;
 
 endmodule

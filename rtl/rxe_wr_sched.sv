@@ -218,7 +218,7 @@ module rxe_wr_sched #(
   // Assertions
   // ==================================================================
 
-  a_kill_first : assert property (@(posedge clk) disable iff (reset)
+  a_kill_first : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     hdr_kill |-> hdr_offer == 2'd1);
 
 endmodule
