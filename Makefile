@@ -16,7 +16,7 @@ REPORTS = $(BUILD)/reports
 
 .PHONY: all synth floorplan pdn scan global_place detail_place place place_timing \
         place_image early early_place model reset_x equiv equiv_bad scan_shift scan_shift_bad \
-        check_floorplan check_chains check_chains_routed check_pending check_scripts picture ci clean FORCE
+        check_floorplan check_chains check_chains_routed check_pending integrity_bad check_sources check_scripts picture signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -43,7 +43,7 @@ FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CELL_GROWTH) $(ASPECT) $(CORE_MARGIN)
 PDN_SETTINGS       = $(MACRO_HALO) $(BUMP_PITCH) $(BUMP_PAD) $(BUMP_OFFSET)
 PLACE_SETTINGS     = $(PLACE_DENSITY) $(PLACE_SEED) $(PLACE_DONT_USE) $(SCAN_CHAINS) $(SCAN_CLOCKS) \
                      $(SCAN_LOCKUP) $(SCAN_OUT_GATE) $(SCAN_ASYNC_INPUTS) \
-                     $(SCAN_ENABLE_FANOUT) $(SCAN_ENABLE_LEAF) $(SCAN_ENABLE_BRANCH)
+                     $(SCAN_ENABLE_FANOUT) $(SCAN_ENABLE_LEAF) $(SCAN_ENABLE_BRANCH) $(SCAN_ENABLE_SPAN)
 
 $(STAMPS)/synth: FORCE
 	@$(stamp) $(SYNTH_INPUTS) -- "$(SYNTH_SETTINGS)"
@@ -280,10 +280,39 @@ check_chains: $(BUILD)/3_2_detail_place.odb
 check_chains_routed: $(BUILD)/6_final.odb
 	python3 scripts/check_chains.py $(BUILD)/6_final.def $(FLOORPLAN_LEFS) --chains $(SCAN_CHAINS)
 
+# Unconstrained endpoints, unmatched constraints, macros, supplies and
+# wires of the routed design
+$(REPORTS)/6_final_integrity.txt: $(BUILD)/6_final.odb flow/integrity.tcl $(SDC_FILE) | $(LOGS)
+	INTEGRITY_STAGE=$(BUILD)/6_final.odb INTEGRITY_REPORT=$@ \
+	  $(PNR_RUN) flow/integrity.tcl > $(LOGS)/6_integrity.log 2>&1
+
+# The sign-off feed points against the bump pads of the routed design,
+# and a copy with one point moved, which must differ
+check_sources: $(BUILD)/6_final.odb
+	python3 scripts/bump_sources.py $(BUILD)/6_final.def --check signoff/$(DESIGN).toml
+	@if python3 scripts/bump_sources.py $(BUILD)/6_final.def --check tests/cases/power_sources_stale.toml; then \
+	  echo "check_sources: the moved feed point was not found"; exit 1; \
+	else echo "check_sources: the moved feed point was found"; fi
+
 # Own figures against the open items
-check_pending: $(REPORTS)/3_3_place_timing.txt $(REPORTS)/6_final.txt
+check_pending: $(REPORTS)/3_3_place_timing.txt $(REPORTS)/6_final.txt $(REPORTS)/6_final_integrity.txt
 	python3 scripts/check_pending.py --report $(REPORTS)/3_3_place_timing.txt \
-	  --routed $(REPORTS)/6_final.txt --pending signoff/pending
+	  --routed $(REPORTS)/6_final.txt --integrity $(REPORTS)/6_final_integrity.txt --pending signoff/pending
+
+# The same count with a constraint on a missing port and one net's wire
+# dropped must show both
+integrity_bad: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/checks
+	INTEGRITY_STAGE=$(BUILD)/6_final.odb INTEGRITY_REPORT=$(BUILD)/checks/integrity_bad.txt \
+	  INTEGRITY_SDC=tests/cases/unmatched_constraint.sdc INTEGRITY_STRIP=rx_tready \
+	  $(PNR_RUN) flow/integrity.tcl > $(LOGS)/integrity_bad.log 2>&1
+	@status=0; python3 scripts/check_pending.py --report $(REPORTS)/3_3_place_timing.txt \
+	  --integrity $(BUILD)/checks/integrity_bad.txt --pending signoff/pending > $(BUILD)/checks/integrity_bad.out || status=$$?; \
+	cat $(BUILD)/checks/integrity_bad.out; \
+	if [ $$status -ne 0 ] && grep -q "FAIL  unmatched_constraints    1" $(BUILD)/checks/integrity_bad.out \
+	   && grep -q "FAIL  unrouted_nets            1" $(BUILD)/checks/integrity_bad.out; then \
+	  echo "integrity_bad: the unmatched constraint and the unrouted net were found"; \
+	else echo "integrity_bad: expected both planted faults to fail"; exit 1; fi
 
 # Each own check fails on its bad input
 check_scripts:
@@ -293,6 +322,11 @@ check_scripts:
 picture: $(BUILD)/6_final.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/6_final.def IMAGE_PNG=runs/rxe_layout.png IMAGE_RESOLUTION=0.45 \
 	  openroad -exit -no_init flow/image.tcl > $(LOGS)/6_picture.log 2>&1
+
+# Every stage to the GDS, the whole sign-off run and the own checks;
+# outside CI, since the sign-off run alone takes most of an hour
+signoff:
+	bash scripts/signoff_all.sh
 
 # Continuous integration
 ci:

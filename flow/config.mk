@@ -142,6 +142,9 @@ export SCAN_ENABLE_FANOUT = 16 4
 export SCAN_ENABLE_LEAF   = BUFx4f_ASAP7_75t_R
 export SCAN_ENABLE_BRANCH = BUFx12f_ASAP7_75t_R
 
+# Widest spread of one leaf's loads in um, width plus height
+export SCAN_ENABLE_SPAN   = 40
+
 # Inputs whose synchronizers' first stages may not end a chain
 export SCAN_ASYNC_INPUTS = rst_n ctl_rst_n
 

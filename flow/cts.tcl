@@ -10,21 +10,6 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ==================================================================
-# Regions
-# ==================================================================
-
-# The unit regions guided global placement. Tree and repair buffers join
-# no group, and legalization keeps such cells off a region, so a leaf
-# buffer for registers inside one landed at its edge. From here the
-# regions go and the placed cells stay where they are.
-foreach group [$block getGroups] {
-  odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
-}
-
-# ==================================================================
 # Memory clock pins
 # ==================================================================
 
@@ -188,7 +173,9 @@ puts [format "Memory clock pins on buffers beside register leaves: %d" $index]
 
 # A memory far from its feed's driver arrives late. Its buffer then
 # takes its input one level up the tree, where that brings the pin
-# nearer to the registers' mean arrival at the slow corner.
+# nearer to the registers' mean arrival at the slow corner, unless the
+# longer wire breaks the tree's slew limit at the buffer's input (up to
+# 165 ps was seen there).
 set ::clock_tree_built 1
 set slow [lindex $env(CORNERS) 0]
 
@@ -223,7 +210,9 @@ foreach entry $memory_buffers {
   $input disconnect
   $input connect [input_net $driver]
   estimate_parasitics -placement
-  if {abs([pin_arrival $pin $name $slow] - $mean) < $arrival - $mean} {
+  set input_pin [get_pins [$buffer getName]/[[$input getMTerm] getName]]
+  if {abs([pin_arrival $pin $name $slow] - $mean) < $arrival - $mean &&
+      [get_property $input_pin slew_max] <= $env(CTS_MAX_SLEW)} {
     incr raised
   } else {
     $input disconnect

@@ -408,11 +408,16 @@ set third     [expr {$core_height / 3}]
 set csr_top   $env(CSR_PIN_SPAN)
 set clock_end [expr {$core_llx + $env(CORNER_KEEP) / 2}]
 
+# The refill and completion pins stand east of the memories, over free
+# rows, so that their registers sit under them and the port budget is
+# not spent crossing the memory rows
+set north_west [expr {$cache_east + $env(MACRO_HALO)}]
+
 set_io_pin_constraint -region left:[expr {$csr_top}]-[expr {$cache_bottom}]          -pin_names [port_names {rx_*}]
 set_io_pin_constraint -region left:$core_lly-$csr_top                                 -pin_names [port_names {csr_*}]
 set_io_pin_constraint -region right:[expr {$core_lly + $third}]-[expr {$core_lly + 2 * $third}] -pin_names [port_names {wr0_*}]
 set_io_pin_constraint -region right:$core_lly-[expr {$core_lly + $third}]             -pin_names [port_names {wr1_*}]
-set_io_pin_constraint -region top:$core_llx-$core_urx                                 -pin_names [port_names {rfl_* cpl_*}]
+set_io_pin_constraint -region top:$north_west-$core_urx                                -pin_names [port_names {rfl_* cpl_*}]
 set_io_pin_constraint -region bottom:$core_llx-$clock_end                             -pin_names [port_names {clk ctl_clk rst_n ctl_rst_n}]
 set_io_pin_constraint -region bottom:$clock_end-[expr {$core_llx + $env(CORNER_KEEP)}] -pin_names [port_names {scan_*}]
 

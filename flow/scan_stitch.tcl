@@ -430,19 +430,29 @@ foreach {name value} [list SCAN_ENABLE_LEAF $leaf_master SCAN_ENABLE_BRANCH $bra
 }
 lassign $env(SCAN_ENABLE_FANOUT) leaf_size branch_size
 
-proc split_loads {items size} {
-  if {[llength $items] <= $size} {
+# A group is also split while its loads spread wider than span (in
+# database units): a leaf of 16 loads in channels 90 um apart drove them
+# at 239 ps
+proc split_loads {items size {span inf}} {
+  if {[llength $items] <= 1} {
     return [list $items]
   }
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $size && $width + $height <= $span} {
+    return [list $items]
+  }
   set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
-  set groups [expr {([llength $items] + $size - 1) / $size}]
-  set split  [expr {$size * ($groups / 2)}]
-  concat [split_loads [lrange $sorted 0 [expr {$split - 1}]] $size] \
-         [split_loads [lrange $sorted $split end] $size]
+  if {[llength $items] <= $size} {
+    set split [expr {[llength $items] / 2}]
+  } else {
+    set groups [expr {([llength $items] + $size - 1) / $size}]
+    set split  [expr {$size * ($groups / 2)}]
+  }
+  concat [split_loads [lrange $sorted 0 [expr {$split - 1}]] $size $span] \
+         [split_loads [lrange $sorted $split end] $size $span]
 }
 
 # The placer's own repair has already buffered the net: its buffers and
@@ -495,11 +505,14 @@ while {[llength $loads] > 1} {
   set master [expr {$level == 0 ? $leaf_master : $branch_master}]
   set next {}
   set index 0
-  foreach group [split_loads $loads [expr {$level == 0 ? $leaf_size : $branch_size}]] {
+  set span [expr {$level == 0 ? $env(SCAN_ENABLE_SPAN) * [$block getDbUnitsPerMicron] : "inf"}]
+  foreach group [split_loads $loads [expr {$level == 0 ? $leaf_size : $branch_size}] $span] {
     set name scan_enable_${level}_$index
     set buffer [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block ${name}_y]
-    lappend enable_nets $net
+    if {$level <= 1} {
+      lappend enable_nets $net
+    }
     set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
 
@@ -525,6 +538,9 @@ while {[llength $loads] > 1} {
   set loads $next
   incr level
 }
+# Leaves and their branches are kept from later repairs. The nets above
+# them span the core, and the repair gives them repeaters (one such net
+# reached 358 ps when kept).
 foreach net $enable_nets {
   $net setDoNotTouch 1
   [[net_driver $net] getInst] setDoNotTouch 1

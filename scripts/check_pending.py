@@ -78,10 +78,48 @@ def check_routed(path, pending):
     return failures
 
 
+# Integrity counts of the routed design, each zero unless listed as open
+INTEGRITY = [
+    ("unconstrained_endpoints", "unconstrained endpoints"),
+    ("unmatched_constraints",   "unmatched constraints"),
+    ("illegal_macros",          "illegal macros"),
+    ("unconnected_supplies",    "unconnected supply pins"),
+    ("unrouted_nets",           "unrouted nets"),
+]
+
+
+def check_integrity(path, pending):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except FileNotFoundError:
+        print(f"FAIL  {path} does not exist")
+        return 1
+    failures = 0
+    for key, label in INTEGRITY:
+        match = re.search(rf"^{label}\s+(\d+)\s*$", text, re.M)
+        if not match:
+            print(f"FAIL  {key:<24} no '{label}' line in {path}")
+            failures += 1
+            continue
+        count = int(match.group(1))
+        listed = key in pending
+        if count > 0 and not listed:
+            status, note = "FAIL", "not listed as open"
+        elif count == 0 and listed:
+            status, note = "FAIL", "met, so its open item must be removed"
+        else:
+            status, note = "PASS", "listed as open" if listed else "met"
+        failures += status == "FAIL"
+        print(f"{status}  {key:<24} {count} ({note})")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True)
     parser.add_argument("--routed")
+    parser.add_argument("--integrity")
     parser.add_argument("--pending", required=True)
     args = parser.parse_args()
 
@@ -113,6 +151,8 @@ def main():
         print(f"{status}  {key:<20} worst {worst:.1f} ps, total {total:.1f} ps, {count} endpoints ({note})")
     if args.routed:
         failures += check_routed(args.routed, pending)
+    if args.integrity:
+        failures += check_integrity(args.integrity, pending)
     print(f"{failures} failed")
     return 1 if failures else 0
 

@@ -27,8 +27,8 @@ step() {
   tail -n 25 "$out/$name.log"
 }
 
-# Function: lock, design, bench and mutants
-step signoff_function signoff run signoff/rxe.toml --only lock,design,bench,mutants \
+# Function: lock, design, bench, mutants and coverage
+step signoff_function signoff run signoff/rxe.toml --only lock,design,bench,mutants,coverage \
   --out build/signoff/ci_function
 
 # Flow at full size through detailed routing and the GDS
@@ -38,14 +38,17 @@ step flow_route make route
 # Own checks: each fails on its bad input, then on the placed design
 step own_checks_bad_inputs make check_scripts
 step floorplan_targets make check_floorplan
-step routed_targets make check_routed
-step slack_and_drc make check_pending
+step routed_targets make check_routed check_sources
+step slack_drc_integrity make check_pending integrity_bad
 
 # Scan chains traced and shifted, and the four-state reset run
 step scan_chains make check_chains check_chains_routed
 step routed_clock_targets make check_targets
 step scan_shift make scan_shift
 step reset_x make reset_x
+
+# The routed netlist against the RTL, and a copy with a planted fault
+step equivalence make equiv equiv_bad
 
 # Constraints and taps on the placed design
 step signoff_early signoff run signoff/rxe.toml --early build/rxe/3_2_detail_place.def \

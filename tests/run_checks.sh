@@ -33,6 +33,9 @@ expect_failure check_pending_missing "does not exist" \
 expect_failure check_pending_router_drc "router_drc               3 markers (not listed" \
   python3 scripts/check_pending.py --report tests/cases/place_timing_met.txt --routed tests/cases/routed_drc.txt \
   --pending tests/cases/pending_empty
+expect_failure check_pending_unrouted "FAIL  unrouted_nets            3 (not listed" \
+  python3 scripts/check_pending.py --report tests/cases/place_timing_met.txt \
+  --integrity tests/cases/integrity_unrouted.txt --pending tests/cases/pending_empty
 expect_failure check_floorplan_wrong_pin "FAIL  pin_side               wr0_valid west" \
   python3 scripts/check_floorplan.py tests/cases/floorplan_wrong_pin.def --lef mem/rxe_sp_256x64.lef
 

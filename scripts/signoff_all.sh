@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------
+# signoff_all.sh    whole sign-off run and the own checks
+# ------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=${SIGNOFF_OUT:-build/signoff/full}
+jobs=${SIGNOFF_JOBS:-2}
+logs=build/signoff_all
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s)"
+  fi
+  tail -n 40 "$logs/$name.log"
+}
+
+# Every stage to the GDS, redone where its inputs changed
+step flow make place route
+
+# The sign-off command in both modes at every corner
+step signoff signoff run signoff/rxe.toml -j "$jobs" --out "$out"
+
+# Own checks
+step own_checks_bad_inputs make check_scripts
+step floorplan_targets make check_floorplan check_routed check_sources
+step slack_drc_integrity make check_pending integrity_bad
+step scan_chains make check_chains check_chains_routed
+step routed_clock_targets make check_targets
+step scan_shift make scan_shift
+step reset_x make reset_x
+step equivalence make equiv equiv_bad
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
