@@ -63,18 +63,20 @@ perl -0777 -pe '
   s{^(\s*)output(\s+\[15:0\]\s+scan_out\s*;)}{$1wire$2}m or die "equiv: no scan_out output\n";
 ' "$netlist" > "$work/in/net.v"
 
-# The planted fault feeds the driver of csr_rresp[0] from the net that
-# drives csr_rresp[1], so an error response reads 3, not 2
+# The planted fault turns the driver of the reserved cpl_data[63], held
+# low, into an inverter or a tie high, so the bit reads 1 in every state.
+# A fault behind registers, such as one on csr_rresp, asks for a search
+# through many cycles and ran past the budget.
 if [ "$fault" = "--fault" ]; then
   perl -0777 -i -pe '
     my @cells = split /(?<=;)/;
-    my ($first) = grep { $cells[$_] =~ /\.Y\(csr_rresp\[0\]\s*\)/ } 0 .. $#cells;
-    my ($second) = grep { $cells[$_] =~ /\.Y\(csr_rresp\[1\]\s*\)/ } 0 .. $#cells;
-    defined $first && defined $second or die "equiv: no drivers of csr_rresp[1:0]\n";
-    my ($net) = $cells[$second] =~ /\.A\(([^()]*)\)/ or die "equiv: no input A at csr_rresp[1]\n";
-    $cells[$first] =~ s/\.A\([^()]*\)/.A($net)/ or die "equiv: no input A at csr_rresp[0]\n";
-    my ($name) = $cells[$first] =~ /(\S+_ASAP7_75t_\S+\s+\S+)/;
-    print STDERR "equiv: fault planted at $name, input A now $net\n";
+    my ($index) = grep { $cells[$_] =~ /\.(?:Y|L)\(cpl_data\[63\]\s*\)/ } 0 .. $#cells;
+    defined $index or die "equiv: no driver of cpl_data[63]\n";
+    $cells[$index] =~ s/\bBUFx\d+f?_ASAP7_75t_(\w+)/INVx2_ASAP7_75t_$1/
+      or $cells[$index] =~ s/\bTIELOx1_ASAP7_75t_(\w+)(.*?)\.L\(/TIEHIx1_ASAP7_75t_$1$2.H(/s
+      or die "equiv: the driver of cpl_data[63] is no buffer or tie low\n";
+    my ($name) = $cells[$index] =~ /(\S+_ASAP7_75t_\S+\s+\S+)/;
+    print STDERR "equiv: fault planted at $name, which now drives cpl_data[63] high\n";
     $_ = join "", @cells;
   ' "$work/in/net.v"
 elif [ -n "$fault" ]; then
