@@ -23,6 +23,8 @@ export SDC_SOURCES  = /opt/signoff
 # Kit
 # ==================================================================
 
+# The flow scripts' folder, where the machine keeps it unless told
+export FLOW_HOME ?= /opt/orfs/flow
 export KIT        = $(FLOW_HOME)/platforms/asap7
 KIT_LIB           = $(KIT)/lib/NLDM
 export TECH_LEF   = $(KIT)/lef/asap7_tech_1x_201209.lef
