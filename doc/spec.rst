@@ -1394,10 +1394,35 @@ netlist as shown below.
 
    core area = (1.15 x placed scan-cell area + macro area) / 0.62
 
-The first estimate takes about 13,500 um2 of cells and the 25,381 um2 of
-macros, which gives 65,977 um2 and a core of about 235 x 282 um. This is an
-estimate, and the outline is recomputed from the placed scan netlist and
-fixed at RTL freeze.
+The first estimate took about 13,500 um2 of cells and the 25,381 um2 of
+macros, which gave 65,977 um2 and a core of about 235 x 282 um.
+
+The RTL is frozen at the state of run R10. Its synthesized netlist has
+101,772 cells of 16,852.7 um2, which become 18,940.9 um2 with the scan
+flops, and the generated macro views cover 25,875.0 um2. The outline that
+the formula gives on it is fixed as shown below. Rows and the placement grid
+round the core up from 76,866.1 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Core
+     - 253.098
+     - 304.560
+     - 77,083.5
+   * - Die, with a 2.16 um margin
+     - 257.418
+     - 308.880
+     - 79,511.3
+
+Routed, this outline is 62.77% utilized with an aspect of 1.203 (run R10).
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test.
 
 8.2 Regions
 -----------
@@ -1527,7 +1552,8 @@ The supplies are ``VDD`` and ``VSS``. Rails run on M1 and M2, straps on M5 and
 M6 over the core and the macros, and an M7 to M9 mesh carries the supply from
 the chip's bumps. The bumps land on 16 um M9 pads on a 50 um pitch for each
 rail, about 25 pads a rail over the core, with straps through each pad.
-Sign-off feeds each rail at those pads, not along whole straps. M8 and M9
+Sign-off feeds each rail at nine points spread over each of those pads, not
+along whole straps. M8 and M9
 carry no signals.
 
 The static drop limit is 3% of the supply on each rail, 18.9 mV at 0.63 V.

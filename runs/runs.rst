@@ -10,7 +10,9 @@ Runs
 Each run below was made with the flow of this repository at the state named
 in its row, at the slow corner (SS) for setup and the fast corner (FF) for
 hold. Placed slack is the estimate at detailed placement with ideal clocks and
-before any repair; routed slack is on extracted wires with propagated clocks.
+before any repair up to R6, and after the placement stage's setup repair
+from R8 on; routed slack is on extracted wires with propagated clocks.
+Overflow is that of global routing, which detailed routing then cleared.
 A record of each run that decided something follows the table.
 
 .. list-table::
@@ -86,6 +88,36 @@ A record of each run that decided something follows the table.
      - 0
      - 108,217 / 134,432
      - r5_routed_two_lanes.rst
+   * - R8
+     - LANES 2, scan chains, commit cc33953
+     - routed, GDS
+     - +2.6 (routed), -86.4 (placed)
+     - 0 (routed)
+     - +5.9
+     - not recorded
+     - 0
+     - 107,397 / 129,619
+     - this file
+   * - R9
+     - RTL of commit 09e9538, flow of cc33953, whole sign-off
+     - routed, GDS, sign-off
+     - +6.3 (routed), -219.8 (placed)
+     - 0 (routed)
+     - +6.6
+     - not recorded
+     - 0
+     - 109,160 / 134,716
+     - r9_r10_signoff.rst
+   * - R10
+     - frozen RTL, regions end at global placement, commit ac90c7c
+     - routed, GDS
+     - +2.6 (routed), +23.0 (placed)
+     - 0
+     - +5.0
+     - 95
+     - 0
+     - 101,772 / 124,599
+     - r9_r10_signoff.rst
 
 R8: scan chains and the scan-enable tree
 ========================================
