@@ -39,7 +39,7 @@ reason from a report, a review or a failing test.
 | Placed cells | about 85,000 | 124,599 placed standard cells, 101,772 synthesized, at `LANES` = 2 | open |
 | Setup, slow corner, placed | within 5% of 740.7 ps (-37 ps) | +23.0 ps, no failing end | met |
 | Setup, slow corner, routed | 740.7 ps with 22 ps uncertainty and 5% OCV | +2.6 ps worst | met |
-| Hold, fast corner, routed | 5 ps uncertainty | +5.0 ps worst | met |
+| Hold, fast corner, routed | 5 ps uncertainty | +5.0 ps worst in the flow's report; the sign-off command reads -2.19 ps on 18 input paths | open |
 | Router DRC, antennas | none | 0 markers, 0 violations | met |
 | Utilization, aspect | 62% within 1 point, 1.2 | 62.77%, 1.203 | met |
 | clk insertion and skew, slow | at most 380 ps, at most 60 ps | 315.3 ps mean, 69.4 ps skew (fast 51.1 ps) | open (skew) |
@@ -49,7 +49,7 @@ reason from a report, a review or a failing test.
 | Header window to header write | at most 18 cycles | 18 at most in every bench run, and in seeds 1 to 10 of every run | met |
 | beat_rate_pct, start_rate_pct | 100, 100 | 100, 99.8 (workload run) | open |
 | Bench, mutants, coverage | the sign-off bars | 16 of 16 bench items; mutants 96.7% (control 95.0%); 100% of 2,092 lines and 779 branches | met |
-| Equivalence of the routed netlist | proved | proved with scan_en = 0, scan outputs left out; a planted fault is found | met |
+| Equivalence of the routed netlist | proved | proved with scan_en = 0, scan outputs left out; a copy with a planted fault is not proved (no answer within 600 s) | met |
 | Whole sign-off | SIGNOFF PASS | R9: SIGNOFF FAIL, 24 checks pass, ir, drc, electrical, goals and record fail; R10 checked in part, below | open |
 
 The sign-off command's checks on R10 so far are shown below; the whole
