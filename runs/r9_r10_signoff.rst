@@ -161,7 +161,15 @@ four-state reset, and the equivalence of the routed netlist with the RTL.
    * - antenna
      - N/A
      - the kit has no antenna rules
-   * - clocks, drc, ir
+   * - ir
+     - fail
+     - 0 of 2. drop/VDD 4.4513 % (at most 3), 31.2 mV at (186.975, 306.45);
+       drop/VSS 4.0343 %, 28.2 mV at a staging memory (113.142, 15.978).
+       Nine feed points a pad did not lower the drop: the worst points lie
+       at the north and south edges, 42 um and 37.5 um beyond the last rows
+       of VDD and VSS bumps, so the bumps must come nearer the edges or
+       closer together
+   * - clocks, drc
      - not finished
      - started with the others and still running when this record was
        written

@@ -60,13 +60,17 @@ record of R9 and R10 is in [runs/r9_r10_signoff.rst](runs/r9_r10_signoff.rst).
 | electrical | pass, 13 of 13 (R9 failed on scan-enable slews and an unbuffered port) |
 | slack | fail: hold at the fast corner -2.19 ps on 18 input paths (rx_tkeep to u_ingress.entry), 34 of 36 items pass |
 | antenna | N/A, the kit has no antenna rules |
-| clocks, drc, ir | started on R10, not finished when this landing was made |
+| ir | fail: VDD 4.45%, VSS 4.03% (limit 3%), worst at the north and south edges beyond the last rows of bumps, with nine feed points a pad |
+| clocks, drc | started on R10, not finished when this landing was made |
 | lock, design, bench, mutants, coverage | pass (CI) |
 | early, on the placed DEF | pass: lock, placement (taps), exceptions, constrained, sdc |
 
 On R9 the drc deck found the 16 um M9 bump pads wider than the 2 um
 maximum of M9 (rule M9.W.5), and the IR drop read 4.15% on VDD and 4.33% on
-VSS against 3% with one feed point a pad; both stand open.
+VSS with one feed point a pad; both stand open. R10, rebuilt by the
+clean-checkout CI run of commit a47a3d4 (13 of 13 steps passed in 47
+minutes), gave the same placed and routed figures as the build they were
+first read from.
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure
 and cause. The locked size setting (cells = 170,000) is twice the planned
