@@ -49,7 +49,7 @@ reason from a report, a review or a failing test.
 | Header window to header write | at most 18 cycles | 18 at most in every bench run, and in seeds 1 to 10 of every run | met |
 | beat_rate_pct, start_rate_pct | 100, 100 | 100, 99.8 (workload run) | open |
 | Bench, mutants, coverage | the sign-off bars | 16 of 16 bench items; mutants 96.7% (control 95.0%); 100% of 2,092 lines and 779 branches | met |
-| Equivalence of the routed netlist | proved | proved with scan_en = 0, scan outputs left out; a copy with a planted fault is not proved (no answer within 600 s) | met |
+| Equivalence of the routed netlist | proved | proved with scan_en = 0, scan outputs left out; a copy with a planted fault is found not equivalent (CI run of a47a3d4) | met |
 | Whole sign-off | SIGNOFF PASS | R9: SIGNOFF FAIL, 24 checks pass, ir, drc, electrical, goals and record fail; R10 checked in part, below | open |
 
 The sign-off command's checks on R10 so far are shown below; the whole
