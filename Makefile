@@ -36,7 +36,7 @@ LAYOUT_INPUTS   = flow/load.tcl $(PNR_HOOKS) $(SDC_FILE) $(LIBS_SLOW) $(TECH_LEF
                   $(KIT)/setRC.tcl
 LAYOUT_SETTINGS = $(DESIGN) $(THREADS) $(SITE) $(DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(SDC_MODE) $(PNR_VERSION)
 
-FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CELL_GROWTH) $(ASPECT) $(CORE_MARGIN) $(MACRO_HALO) \
+FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CELL_GROWTH) $(ASPECT) $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) \
                      $(CHANNEL) $(CACHE_ROW_WIDTH) $(EAST_STRIP) $(CORNER_KEEP) \
                      $(COMMIT_BAND) $(INGRESS_STRIP) $(CSR_PIN_SPAN) $(LANE_DENSITY) $(TAP_CELL) \
                      $(TAP_DISTANCE) $(SCAN_TWINS)
@@ -210,8 +210,8 @@ check_routed: $(BUILD)/6_final.odb
 	python3 scripts/check_floorplan.py $(BUILD)/6_final.def $(FLOORPLAN_LEFS) --routed
 
 # Routed outline, clock tree and SLVT share against their targets
-check_targets: $(REPORTS)/6_final_summary.json
-	python3 scripts/check_targets.py --summary $< --pending signoff/pending
+check_targets: $(REPORTS)/6_final_summary.json $(REPORTS)/3_3_place_units.txt
+	python3 scripts/check_targets.py --summary $< --units $(REPORTS)/3_3_place_units.txt --pending signoff/pending
 
 # ==================================================================
 # Checks

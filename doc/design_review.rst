@@ -16,7 +16,7 @@ covers it. Rows DR1 to DR12 come from the review of the first plan, rows
 DR13 to DR18 from the review of the revised plan, and rows DR19 to DR24 from
 the message model and the commit-pipeline model of the buffer-placement
 protocol. Rows DR25 to DR27 were found in layout runs and seeded bench
-runs. Testbench runs are named by their plusargs. For rows DR19 to DR24
+runs, and row DR28 in the sign-off of run R9. Testbench runs are named by their plusargs. For rows DR19 to DR24
 the testbench case is given with the run that is to hold it, and a case
 marked planned needs a run that the testbench does not have.
 
@@ -327,6 +327,18 @@ marked planned needs a run that the testbench does not have.
        the stream a cycle; the case was not seen in 120 seeded runs.
      - ``+test=parse``, ``+test=ctl_reset`` and ``+test=refill`` with the
        header limit asserted on every packet, seeds 1 to 10 of every run
+   * - DR28
+     - The plan landed each bump on a 16 um pad drawn on M9. M9 is at most
+       2 um wide (rule M9.W.5), and the sign-off's layout check of run R9
+       marked the pads 35 times in the 162 of 806 windows it ran on. The
+       drop was also worst where the core reaches 42 um (VDD) and 37.5 um
+       (VSS) past the last row of bumps.
+     - high
+     - Pads are drawn on the kit's Pad layer and stand on several M9 straps
+       of at most 2 um through V9 arrays. The outermost bumps of each rail
+       stand within half a pitch of the core edge, at a pitch of at most
+       50 um a rail with VSS offset by half a pitch.
+     - Layout and drop checks of the sign-off command on the routed database
 
 2 Smaller points
 ================

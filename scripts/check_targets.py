@@ -33,6 +33,10 @@ TARGETS = [
     ("slvt_share",             None,      None,   "slvt_pct",        None,  28.0,  "%"),
 ]
 
+# Zavijava-RXE Specification, section 1: about 125,000 placed cells at
+# LANES = 2, held within 10%
+PLACED_CELLS = ("placed_cells", 112500, 137500)
+
 
 # ==================================================================
 # Inputs
@@ -77,6 +81,18 @@ def lookup(summary, clock, corner, figure):
     return number(place[figure], where)
 
 
+def read_placed_cells(path):
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "total":
+                try:
+                    return int(words[1])
+                except ValueError:
+                    raise Missing(f"total line '{line.strip()}' has no cell count")
+    raise Missing("no total line")
+
+
 def with_unit(text, unit):
     if not unit or unit == "%":
         return f"{text}{unit}"
@@ -97,6 +113,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--summary", required=True)
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--units", required=True, help="placed cell count by unit")
     args = parser.parse_args()
 
     try:
@@ -144,6 +161,27 @@ def main():
         digits = 3 if figure == "aspect" else 2 if unit == "%" else 1
         shown = with_unit(f"{value:.{digits}f}", unit)
         print(f"{status}  {key:<24} {shown}, limit {limit_text(lowest, highest, unit)} ({note})")
+
+    key, lowest, highest = PLACED_CELLS
+    try:
+        cells = read_placed_cells(args.units)
+    except OSError as error:
+        print(f"FAIL  {key:<24} {args.units} cannot be read ({error.strerror})")
+        failures += 1
+    except Missing as error:
+        print(f"FAIL  {key:<24} {error} in {args.units}")
+        failures += 1
+    else:
+        met = lowest <= cells <= highest
+        listed = key in pending
+        if not met and not listed:
+            status, note = "FAIL", "missed and not listed as open"
+        elif met and listed:
+            status, note = "FAIL", "met, so its open item must be removed"
+        else:
+            status, note = "PASS", "missed, listed as open" if listed else "met"
+        failures += status == "FAIL"
+        print(f"{status}  {key:<24} {cells:,}, limit {lowest:,} to {highest:,} ({note})")
 
     print(f"{failures} failed")
     return 1 if failures else 0

@@ -46,11 +46,14 @@ expect_failure check_chains_sync_end "ends on u_core_reset.capture" \
   python3 scripts/check_chains.py tests/cases/scan_chain_sync_end.def --lef "$cell_lef"
 
 expect_failure check_targets_skew "FAIL  clk_skew_fast            75.0 ps" \
-  python3 scripts/check_targets.py --summary tests/cases/targets_skew_unlisted.json --pending tests/cases/pending_empty
+  python3 scripts/check_targets.py --summary tests/cases/targets_skew_unlisted.json --units tests/cases/place_units_met.txt --pending tests/cases/pending_empty
 expect_failure check_targets_corner "no corner 'fast' for clock 'ctl_clk'" \
-  python3 scripts/check_targets.py --summary tests/cases/targets_missing_corner.json --pending tests/cases/pending_empty
+  python3 scripts/check_targets.py --summary tests/cases/targets_missing_corner.json --units tests/cases/place_units_met.txt --pending tests/cases/pending_empty
 expect_failure check_targets_stale "clk_skew_slow            52.7 ps, limit at most 60 ps (met, so" \
-  python3 scripts/check_targets.py --summary tests/cases/targets_met.json --pending tests/cases/targets_pending_stale
+  python3 scripts/check_targets.py --summary tests/cases/targets_met.json --units tests/cases/place_units_met.txt --pending tests/cases/targets_pending_stale
+expect_failure check_targets_cells "FAIL  placed_cells             171,230" \
+  python3 scripts/check_targets.py --summary tests/cases/targets_met.json --units tests/cases/place_units_oversize.txt \
+  --pending tests/cases/pending_empty
 
 expect_failure reset_x_no_reset "FAIL reset_x: rx_tready unknown" \
   bash scripts/reset_x.sh --out build/checks/reset_x --case tests/cases/reset_x_no_reset.sv
