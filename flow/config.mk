@@ -83,6 +83,10 @@ export CORE_UTILIZATION = 0.62
 export CELL_GROWTH      = 1.15
 export ASPECT           = 1.2
 
+# Core outline fixed at RTL freeze (run R10), in um
+export CORE_WIDTH       = 253.098
+export CORE_HEIGHT      = 304.560
+
 # The core starts on the 2.16 um macro grid, so that the staging row
 # stands flush with the south edge with its pins on M4 tracks
 export CORE_MARGIN      = 2.16

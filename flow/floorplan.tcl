@@ -79,6 +79,13 @@ if {abs($margin / $macro_grid - round($margin / $macro_grid)) > 1e-6} {
 set core_width  [snap_up [expr {sqrt($core_area / $aspect)}] $site_width]
 set core_height [snap_up [expr {$aspect * $core_width}] $row_height]
 
+# The outline was fixed at RTL freeze, so the formula is only reported
+if {[info exists env(CORE_WIDTH)] && $env(CORE_WIDTH) ne ""} {
+  puts [format "  formula outline     %8.3f x %.3f um" $core_width $core_height]
+  set core_width  [snap_up $env(CORE_WIDTH) $site_width]
+  set core_height [snap_up $env(CORE_HEIGHT) $row_height]
+}
+
 puts "Outline"
 puts [format "  standard cells      %8d  %10.1f um2" $cell_count $cell_area]
 puts [format "  of them flops       %8d" $flop_count]
