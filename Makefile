@@ -239,15 +239,12 @@ equiv: $(EQUIV_NETLIST)
 	$(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR)
 
 # The same check on a copy whose reserved cpl_data[63] is driven high must
-# not pass. The checker may end it with a counterexample (1) or with no
-# answer within a shorter budget (2), and the message says which.
-EQUIV_BAD_BUDGET ?= 600
-
+# end in a counterexample (exit 1); no answer within the budget is not a
+# catch. It runs outside CI, since it took from 2 to over 10 minutes.
 equiv_bad: $(EQUIV_NETLIST)
-	@status=0; EQUIV_BUDGET=$(EQUIV_BAD_BUDGET) $(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR)_bad --fault || status=$$?; \
-	if [ $$status -eq 1 ]; then echo "equiv_bad: the planted fault was found (not equivalent)"; \
-	elif [ $$status -eq 2 ]; then echo "equiv_bad: the faulty copy was not proved equal (no answer in $(EQUIV_BAD_BUDGET) s)"; \
-	else echo "equiv_bad: expected exit 1 or 2 on the faulty copy, got $$status"; exit 1; fi
+	@status=0; $(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR)_bad --fault || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "equiv_bad: the planted fault was found (counterexample)"; \
+	else echo "equiv_bad: expected a counterexample (exit 1) on the faulty copy, got exit $$status"; exit 1; fi
 
 # Four-state run from unknown inputs through both resets
 reset_x:

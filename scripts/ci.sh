@@ -6,53 +6,94 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/ci
+rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
 
+# Each step leaves its log and its exit status; steps in one lane run in
+# order, and lanes run side by side
 step() {
   local name=$1
   shift
-  echo "=== $name"
   local start=$SECONDS
-  if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s)"
-  fi
-  tail -n 25 "$out/$name.log"
+  "$@" > "$out/$name.log" 2>&1
+  local status=$?
+  echo "$status $((SECONDS - start))" > "$out/$name.status"
+  return $status
 }
 
-# Function: lock, design, bench, mutants and coverage
-step signoff_function signoff run signoff/rxe.toml --only lock,design,bench,mutants,coverage \
-  --out build/signoff/ci_function
+# ==================================================================
+# Lanes
+# ==================================================================
 
-# Flow at full size through detailed routing and the GDS
-step flow_place make place
-step flow_route make route
+# Function: lock, design, bench, mutants and coverage, then the checks
+# that need no layout
+function_lane() {
+  step signoff_function signoff run signoff/rxe.toml --only lock,design,bench,mutants,coverage \
+    --out build/signoff/ci_function
+  step own_checks_bad_inputs make check_scripts
+  step reset_x make reset_x
+}
 
-# Own checks: each fails on its bad input, then on the placed design
-step own_checks_bad_inputs make check_scripts
-step floorplan_targets make check_floorplan
-step routed_targets make check_routed check_sources
-step slack_drc_integrity make check_pending integrity_bad
+# Flow at full size through detailed routing and the GDS, with the checks
+# of the placed design beside the routing
+flow_lane() {
+  step flow_place make place || return 1
+  step floorplan_targets make check_floorplan
+  step scan_chains_placed make check_chains
+  step signoff_early signoff run signoff/rxe.toml --early build/rxe/3_2_detail_place.def \
+    --out build/signoff/ci_early &
+  local early=$!
+  step scan_shift make scan_shift &
+  local shift=$!
+  step flow_route make route
+  wait $early $shift
+}
 
-# Scan chains traced and shifted, and the four-state reset run
-step scan_chains make check_chains check_chains_routed
-step routed_clock_targets make check_targets
-step scan_shift make scan_shift
-step reset_x make reset_x
+# Checks of the routed design
+routed_lane() {
+  step equivalence make equiv &
+  local equivalence=$!
+  step routed_targets make check_routed check_sources
+  step slack_drc_integrity make check_pending integrity_bad
+  step scan_chains_routed make check_chains_routed
+  step routed_clock_targets make check_targets
+  wait $equivalence
+}
 
-# The routed netlist against the RTL, and a copy with a planted fault
-step equivalence make equiv equiv_bad
+function_lane &
+function_pid=$!
+flow_lane && routed_lane
+wait $function_pid
 
-# Constraints and taps on the placed design
-step signoff_early signoff run signoff/rxe.toml --early build/rxe/3_2_detail_place.def \
-  --out build/signoff/ci_early
+# ==================================================================
+# Results
+# ==================================================================
+
+steps=(signoff_function own_checks_bad_inputs reset_x flow_place floorplan_targets scan_chains_placed
+       signoff_early flow_route equivalence scan_shift routed_targets slack_drc_integrity
+       scan_chains_routed routed_clock_targets)
+passed=0
+failed=0
+failures=()
+for name in "${steps[@]}"; do
+  echo "=== $name"
+  if [ ! -f "$out/$name.status" ]; then
+    echo "FAIL $name (not run)"
+    failed=$((failed + 1))
+    failures+=("$name")
+    continue
+  fi
+  read -r status seconds < "$out/$name.status"
+  if [ "$status" -eq 0 ]; then
+    echo "PASS $name ($seconds s)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name ($seconds s)"
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+  tail -n 25 "$out/$name.log"
+done
 
 echo
 if [ "$failed" -gt 0 ]; then
