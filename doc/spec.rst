@@ -1612,6 +1612,15 @@ defined below.
        beats in C cycles, the lowest of the three windows
      - 100
 
+A window of ``start_rate_pct`` starts at the beat that completes the header
+window of the 17th frame of its stream, so the pipeline is full, and ends at
+the same beat of a later frame of the same kind, a whole number of rounds
+through the stream's kinds on. N and W count the frames from the first to the
+last, which is left out, and C is the cycles between the two beats. The ends
+are of one kind because in these streams a one-beat header window waits a cycle
+longer for its lane than a two-beat one, so ends of different kinds would add a
+cycle to C in which no start was lost.
+
 The testbench runs are listed below.
 
 .. list-table::

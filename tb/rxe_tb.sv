@@ -1386,8 +1386,10 @@ module rxe_tb;
 
     beat_rate = 100.0 * group_beats[1] / (group_last[1] - group_first[1] + 1);
     names     = '{"mixed", "unsplit", "tcp"};
-    for (int g = 2; g <= 4; g++)
-      rate[g - 2] = window_rate(g);
+    rate[0]   = window_rate(2, min_kinds.size());
+    rate[1]   = window_rate(3, min_kinds.size());
+    rate[2]   = window_rate(4, tcp_kinds.size());
+    rates_done = 1'b1;
     start_rate = rate[0];
     for (int i = 1; i < 3; i++) begin
       if (rate[i] < start_rate)
@@ -1406,28 +1408,43 @@ module rxe_tb;
   endtask
 
   // Starts are measured in steady state, from the window beat of frame
-  // WARM_STARTS to that of the last frame, so the window's own fill and the
-  // last frame's write beats stay out of N, W and C. Window beats are used
-  // because the lanes pace dispatch, and frames of one and two beats mix.
-  function automatic real window_rate(int group);
+  // WARM_STARTS to that of a later frame of the same kind, so the window's
+  // own fill and the last frame's write beats stay out of N, W and C.
+  // Window beats are used because the lanes pace dispatch. A one-beat
+  // window waits a cycle longer for its lane than a two-beat one, so two
+  // ends of different kinds would add or take a cycle that no start lost.
+  // The ends are kept for the start log.
+  int rate_first[8];
+  int rate_last[8];
+  int rate_from[8];
+  int rate_to[8];
+  bit rates_done;
+
+  function automatic real window_rate(int group, int period);
     real       by_lanes;
     real       by_ports;
     int        beats;
     int        count;
+    int        last_index;
     rxe_packet first;
     rxe_packet last;
-    if (!group_packets.exists(group) || group_packets[group].size() <= WARM_STARTS + 1)
+    if (!group_packets.exists(group) || group_packets[group].size() <= WARM_STARTS + period)
       return 0.0;
-    count = group_packets[group].size();
-    first = group_packets[group][WARM_STARTS];
-    last  = group_packets[group][count - 1];
-    beats = 0;
-    for (int i = WARM_STARTS; i < count - 1; i++) begin
+    count      = group_packets[group].size();
+    last_index = WARM_STARTS + period * ((count - 1 - WARM_STARTS) / period);
+    first      = group_packets[group][WARM_STARTS];
+    last       = group_packets[group][last_index];
+    beats      = 0;
+    for (int i = WARM_STARTS; i < last_index; i++) begin
       if (group_packets[group][i].outcome == null || group_packets[group][i].outcome.fate != FATE_PLACED)
         return 0.0;
       beats += model.write_beats(group_packets[group][i].outcome);
     end
-    by_lanes = (count - 1 - WARM_STARTS) * 4.0 / lanes;
+    rate_first[group] = first.seq;
+    rate_last[group]  = last.seq;
+    rate_from[group]  = first.t_window;
+    rate_to[group]    = last.t_window;
+    by_lanes = (last_index - WARM_STARTS) * 4.0 / lanes;
     by_ports = beats / 2.0;
     return 100.0 * ((by_lanes > by_ports) ? by_lanes : by_ports) / (last.t_window - first.t_window);
   endfunction
@@ -2511,6 +2528,7 @@ module rxe_tb;
     ended              = 1'b0;
     watchdog           = 200000;
     stall_cycles       = 0;
+    rates_done         = 1'b0;
     last_activity      = 0;
     lanes              = 4;
     core_reset_active  = 1'b1;
