@@ -15,7 +15,7 @@ STAMPS  = $(BUILD)/stamps
 REPORTS = $(BUILD)/reports
 
 .PHONY: all synth floorplan pdn scan global_place detail_place place place_timing \
-        place_image early early_place model reset_x equiv equiv_bad scan_shift scan_shift_bad \
+        place_image early early_place model start_log start_log_bad reset_x equiv equiv_bad scan_shift scan_shift_bad \
         check_floorplan check_chains check_chains_routed check_pending integrity_bad check_sources check_scripts picture signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -245,6 +245,14 @@ equiv_bad: $(EQUIV_NETLIST)
 	@status=0; $(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR)_bad --fault || status=$$?; \
 	if [ $$status -eq 1 ]; then echo "equiv_bad: the planted fault was found (counterexample)"; \
 	else echo "equiv_bad: expected a counterexample (exit 1) on the faulty copy, got exit $$status"; exit 1; fi
+
+# Workload run with every missed start logged by cause, and a run whose
+# write ports stall in a window, which must lose starts
+start_log:
+	bash tb/start_log.sh --out $(BUILD)/start_log
+
+start_log_bad:
+	bash tb/start_log.sh --out $(BUILD)/start_log_bad --case tests/cases/start_rate_stalls.sv
 
 # Four-state run from unknown inputs through both resets
 reset_x:
