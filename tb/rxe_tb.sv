@@ -343,6 +343,9 @@ module rxe_tb;
   logic [511:0] wr_prev_data[2];
   logic [63:0]  wr_prev_strb[2];
 
+  // Blocks whose first shown cycle the buffer-walk run reads back
+  int           walk_watch[longint];
+
   function automatic bit sink_ready(int mode, int pct, inout int stall, input int stall_max);
     if (mode == 1)
       return ($urandom % 100) < pct;
@@ -387,8 +390,11 @@ module rxe_tb;
       last_activity = cycle;
       if ($isunknown({address, strb}))
         rxe_log::fail($sformatf("write port %0d beat has unknown address or strobes", port));
-      else
+      else begin
+        if (walk_watch.exists(address))
+          walk_watch[address] = wr_shown[port];
         model.accept_beat(port, address, data, strb, wr_shown[port]);
+      end
     end
     wr_prev_valid[port] = (valid === 1'b1);
     wr_prev_taken[port] = (valid === 1'b1) && ready;
@@ -1760,6 +1766,155 @@ module rxe_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // walk: data walks across a one-block buffer into an all-ones buffer
+  // ---------------------------------------------------------------
+
+  // Buffers of a walk and the bytes that land in the all-ones buffer
+  localparam int WALK_QUEUES = 8;
+  localparam int WALK_FORMS  = 4;
+
+  int walk_tail_bytes = 150;
+  int walk_crossed;
+  int walk_held;
+
+  task automatic test_walk();
+    int queues[$];
+    range_queues(queues, 0, WALK_QUEUES);
+    setup_device(0, queues, 1'b1);
+    setup_device(1, queues, 1'b0);
+    used_devices     = '{0, 1};
+    traffic.targeted = 1'b1;
+    src_gap_pct      = 0;
+    walk_crossed     = 0;
+    walk_held        = 0;
+    for (int form = 0; form < WALK_FORMS; form++)
+      walk_burst(form, form, queues);
+    rxe_log::note($sformatf("walk: %0d of %0d walks crossed from a one-block buffer into an all-ones buffer, %0d of them held",
+                            walk_crossed, WALK_FORMS * WALK_QUEUES, walk_held));
+  endtask
+
+  // Forms, each a burst of one packet a queue with the data walk
+  //   0 split, one-block buffer, all-ones buffer
+  //   1 split, one-block, one-block, all-ones
+  //   2 split, three-block, one-block, all-ones
+  //   3 unsplit, one-block, all-ones
+  task automatic walk_burst(int round, int form, int queues[$]);
+    rxe_buffer  header[WALK_QUEUES];
+    rxe_buffer  lead[WALK_QUEUES];
+    rxe_buffer  single[WALK_QUEUES];
+    rxe_buffer  ones[WALK_QUEUES];
+    rxe_packet  sent[WALK_QUEUES];
+    rxe_frame   frame;
+    rxe_outcome outcome;
+    longint     high;
+    bit         split;
+    int         lead_blocks;
+    int         queue;
+    int         slot_a;
+    int         slot_b;
+    bit         lap_a;
+    bit         lap_b;
+    int         data_bytes;
+    int         first_beat;
+    int         gap;
+    string      why;
+    split       = form != 3;
+    lead_blocks = (form == 1) ? 1 : (form == 2) ? 3 : 0;
+
+    // Buffers in rising address order, one 30-bit high part a queue
+    foreach (queues[k]) begin
+      high = 64'h3c00_0000 | (64'(round * WALK_QUEUES + k) << 8) | 64'hff;
+      header[k] = null;
+      lead[k]   = null;
+      if (split) begin
+        model.next_address = {high[29:0], 12'h000};
+        header[k] = model.new_buffer(2, 1'b1);
+      end
+      if (lead_blocks > 0) begin
+        model.next_address = {high[29:0], 12'h100};
+        lead[k] = model.new_buffer(lead_blocks, 1'b0);
+      end
+      model.next_address = {high[29:0], 12'h200};
+      single[k] = model.new_buffer(1, 1'b0);
+      model.next_address = {high[29:0], 12'hfff};
+      ones[k] = model.new_buffer(4, 1'b0);
+      walk_watch[single[k].address] = NEVER;
+      walk_watch[ones[k].address]   = NEVER;
+      if (split)
+        walk_watch[header[k].address] = NEVER;
+    end
+
+    // Refills in slot order, then the burst
+    foreach (queues[k]) begin
+      queue = queues[k];
+      queue_command(queue, 1'b1, 0, 0);
+      if (split) begin
+        void'(engine_take(queue, 1'b1, slot_a, lap_a, header[k]));
+        if (lead[k] != null) begin
+          void'(engine_take(queue, 1'b0, slot_b, lap_b, lead[k]));
+          manual_push(refill_word(queue, 1'b1, 1'b1, slot_a, lap_a, header[k], 1'b1, 1'b0, slot_b, lap_b, lead[k]),
+                      header[k], lead[k], null, 0);
+          void'(engine_take(queue, 1'b0, slot_a, lap_a, single[k]));
+          void'(engine_take(queue, 1'b0, slot_b, lap_b, ones[k]));
+          manual_push(refill_word(queue, 1'b1, 1'b0, slot_a, lap_a, single[k], 1'b1, 1'b0, slot_b, lap_b, ones[k]),
+                      single[k], ones[k], null, 0);
+        end else begin
+          void'(engine_take(queue, 1'b0, slot_b, lap_b, single[k]));
+          manual_push(refill_word(queue, 1'b1, 1'b1, slot_a, lap_a, header[k], 1'b1, 1'b0, slot_b, lap_b, single[k]),
+                      header[k], single[k], null, 0);
+          void'(engine_take(queue, 1'b0, slot_a, lap_a, ones[k]));
+          manual_push(refill_word(queue, 1'b1, 1'b0, slot_a, lap_a, ones[k], 1'b0, 1'b0, 0, 1'b0, null),
+                      ones[k], null, null, 0);
+        end
+      end else begin
+        void'(engine_take(queue, 1'b0, slot_a, lap_a, single[k]));
+        void'(engine_take(queue, 1'b0, slot_b, lap_b, ones[k]));
+        manual_push(refill_word(queue, 1'b1, 1'b0, slot_a, lap_a, single[k], 1'b1, 1'b0, slot_b, lap_b, ones[k]),
+                    single[k], ones[k], null, 0);
+      end
+    end
+    wait_refills_settled();
+    foreach (queues[k]) begin
+      frame        = traffic.find_flow(split ? 0 : 1, k % 4, queues[k]);
+      data_bytes   = 64 * (lead_blocks + 1) + walk_tail_bytes;
+      frame.length = split ? frame.header_bytes() + data_bytes : data_bytes - VNET_BYTES;
+      sent[k]      = traffic.packet_from(split ? 0 : 1, frame);
+      send(sent[k]);
+    end
+    settle();
+
+    // The walk of every packet left the one-block buffer for the all-ones one
+    foreach (queues[k]) begin
+      outcome = sent[k].outcome;
+      why     = "";
+      if (outcome == null || outcome.fate != FATE_PLACED)
+        why = "not placed";
+      else if (outcome.split != split)
+        why = split ? "placed unsplit" : "placed split";
+      else if (outcome.data_buffers.size() != ((lead_blocks > 0) ? 3 : 2)
+               || outcome.data_buffers[outcome.data_buffers.size() - 1] != ones[k]
+               || outcome.data_buffers[outcome.data_buffers.size() - 2] != single[k])
+        why = "the walk did not end in the one-block and all-ones buffers";
+      else if (walk_watch[single[k].address] == NEVER || walk_watch[ones[k].address] == NEVER)
+        why = "a watched block was never written";
+      gap = walk_watch[ones[k].address] - walk_watch[single[k].address];
+      if (why == "" && gap < 1)
+        why = $sformatf("the all-ones buffer was written %0d cycles after the one-block buffer", gap);
+      if (why != "") begin
+        rxe_log::fail($sformatf("buffer walk form %0d queue %0d: %s", form, queues[k], why));
+        continue;
+      end
+      walk_crossed++;
+      if (gap > 1)
+        walk_held++;
+      first_beat = walk_watch[split ? header[k].address : single[k].address];
+      rxe_log::note($sformatf("walk: form %0d packet %0d queue %0d, block %011h at cycle %0d, block %011h at cycle %0d, first beat %0d cycles after its window",
+                              form, sent[k].seq, queues[k], single[k].address, walk_watch[single[k].address],
+                              ones[k].address, walk_watch[ones[k].address], first_beat - sent[k].t_window));
+    end
+  endtask
+
+  // ---------------------------------------------------------------
   // overrun: refills past the credit rule on one queue
   // ---------------------------------------------------------------
 
@@ -2611,6 +2766,7 @@ module rxe_tb;
       "core_reset":   test_core_reset();
       "ctl_reset":    test_ctl_reset();
       "csr":          test_csr();
+      "walk":         test_walk();
       default:        rxe_log::fail($sformatf("unknown test %s", test));
     endcase
 
