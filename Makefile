@@ -15,7 +15,7 @@ STAMPS  = $(BUILD)/stamps
 REPORTS = $(BUILD)/reports
 
 .PHONY: all synth floorplan pdn scan global_place detail_place place place_timing \
-        place_image early early_place model start_log start_log_bad reset_x equiv equiv_bad scan_shift scan_shift_bad \
+        place_image early early_place model start_log start_log_bad walk walk_bad reset_x equiv equiv_bad scan_shift scan_shift_bad \
         check_floorplan check_chains check_chains_routed check_pending integrity_bad check_sources check_scripts picture signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -253,6 +253,14 @@ start_log:
 
 start_log_bad:
 	bash tb/start_log.sh --out $(BUILD)/start_log_bad --case tests/cases/start_rate_stalls.sv
+
+# Data walks from a one-block buffer into one whose first block ends in
+# all ones in its low 12 bits, and a case whose walks never cross
+walk:
+	bash tb/walk.sh --out $(BUILD)/walk
+
+walk_bad:
+	bash tb/walk.sh --out $(BUILD)/walk_bad --case tests/cases/walk_short_tail.sv
 
 # Four-state run from unknown inputs through both resets
 reset_x:

@@ -33,6 +33,7 @@ function_lane() {
   step own_checks_bad_inputs make check_scripts
   step reset_x make reset_x
   step start_log make start_log start_log_bad
+  step walk make walk walk_bad
 }
 
 # Flow at full size through detailed routing and the GDS, with the checks
@@ -70,7 +71,7 @@ wait $function_pid
 # Results
 # ==================================================================
 
-steps=(signoff_function own_checks_bad_inputs reset_x start_log flow_place floorplan_targets scan_chains_placed
+steps=(signoff_function own_checks_bad_inputs reset_x start_log walk flow_place floorplan_targets scan_chains_placed
        signoff_early flow_route equivalence scan_shift routed_targets slack_drc_integrity
        scan_chains_routed routed_clock_targets)
 passed=0
