@@ -33,7 +33,7 @@ step() {
 step flow make place route
 
 # The sign-off command in both modes at every corner
-step signoff signoff run signoff/rxe.toml -j "$jobs" --out "$out"
+step signoff signoff run signoff/rxe.toml -j "$jobs" --record --out "$out"
 
 # Own checks
 step own_checks_bad_inputs make check_scripts
@@ -43,6 +43,7 @@ step scan_chains make check_chains check_chains_routed
 step routed_clock_targets make check_targets
 step scan_shift make scan_shift
 step reset_x make reset_x
+step bench_logs make start_log start_log_bad walk walk_bad
 step equivalence make equiv equiv_bad
 
 echo
