@@ -16,7 +16,8 @@ REPORTS = $(BUILD)/reports
 
 .PHONY: all synth floorplan pdn scan global_place detail_place place place_timing \
         place_image early early_place model start_log start_log_bad walk walk_bad reset_x equiv equiv_bad scan_shift scan_shift_bad \
-        check_floorplan check_chains check_chains_routed check_pending integrity_bad check_sources check_scripts picture signoff ci clean FORCE
+        check_floorplan check_chains check_chains_routed check_pending integrity_bad check_sources check_scripts picture \
+        handoff handoff_a0 handoff_b0 pin_table mem_views signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -212,6 +213,42 @@ check_routed: $(BUILD)/6_final.odb
 # Routed outline, clock tree and SLVT share against their targets
 check_targets: $(REPORTS)/6_final_summary.json $(REPORTS)/3_3_place_units.txt
 	python3 scripts/check_targets.py --summary $< --units $(REPORTS)/3_3_place_units.txt --pending signoff/pending
+
+# ==================================================================
+# Hand-off views
+# ==================================================================
+
+# Each stepping's views come from its routed folder, which this target
+# reads but never remakes: A0 is the flow's own, and B0 the folder that
+# the ECO of the routed A0 database writes
+HANDOFF   ?= $(BUILD)/handoff
+STEPPINGS ?= a0 b0
+A0_BUILD  ?= $(BUILD)
+B0_BUILD  ?= $(BUILD)/b0
+A0_SDC    ?= $(SDC_FILE)
+B0_SDC    ?= $(SDC_FILE)
+
+handoff: $(foreach step,$(STEPPINGS),handoff_$(step))
+
+handoff_a0:
+	$(MAKE) -f handoff/handoff.mk STEP=a0 SOURCE=$(A0_BUILD) SDC=$(A0_SDC) OUT=$(HANDOFF)/a0
+
+handoff_b0:
+	$(MAKE) -f handoff/handoff.mk STEP=b0 SOURCE=$(B0_BUILD) SDC=$(B0_SDC) OUT=$(HANDOFF)/b0
+
+# The committed pin table, written again from the routed A0 design
+PIN_RUN ?= R10
+
+pin_table: $(BUILD)/6_final.def
+	python3 scripts/pin_table.py $< --run $(PIN_RUN) -o doc/pin_order.csv
+
+# Memory views generated afresh beside the committed ones, which the
+# sign-off compares
+MEM_VIEWS_DIR ?= build/mem/views
+
+mem_views:
+	@mkdir -p $(MEM_VIEWS_DIR)
+	cd mem && python3 gen_macros.py --views $(abspath $(MEM_VIEWS_DIR))
 
 # ==================================================================
 # Checks

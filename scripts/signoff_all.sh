@@ -29,8 +29,9 @@ step() {
   tail -n 40 "$logs/$name.log"
 }
 
-# Every stage to the GDS, redone where its inputs changed
-step flow make place route
+# Every stage to the GDS, redone where its inputs changed, and the
+# memory views generated afresh
+step flow make place route mem_views
 
 # The sign-off command in both modes at every corner
 step signoff signoff run signoff/rxe.toml -j "$jobs" --record --out "$out"

@@ -55,6 +55,9 @@ expect_failure check_targets_cells "FAIL  placed_cells             171,230" \
   python3 scripts/check_targets.py --summary tests/cases/targets_met.json --units tests/cases/place_units_oversize.txt \
   --pending tests/cases/pending_empty
 
+expect_failure pin_table_moved "clk: input clock south M5 9.324 in the layout" \
+  python3 scripts/pin_table.py tests/cases/pin_order_moved.def --check tests/cases/pin_order_clocks.csv
+
 expect_failure reset_x_no_reset "FAIL reset_x: rx_tready unknown" \
   bash scripts/reset_x.sh --out build/checks/reset_x --case tests/cases/reset_x_no_reset.sv
 

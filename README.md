@@ -9,8 +9,9 @@ in the queue's cached header and data buffers, and writes the 20-byte
 virtio-net header, the transport headers and the realigned payload on two
 512-bit write ports. The tile is one flat level with 47 memories, at
 `LANES` = 2. The specification is [doc/spec.rst](doc/spec.rst), the ports and
-registers are in [doc/interface.rst](doc/interface.rst), and the review table
-is in [doc/design_review.rst](doc/design_review.rst).
+registers are in [doc/interface.rst](doc/interface.rst), the review table
+is in [doc/design_review.rst](doc/design_review.rst), and what the chip needs
+to integrate the tile is in [doc/integration.rst](doc/integration.rst).
 
 ![Routed rxe tile](runs/rxe_layout.png)
 
@@ -115,6 +116,9 @@ outside CI.
 | `make signoff` | every stage, the whole sign-off and every own check (outside CI) |
 | `make model` | the two protocol models (needs Debian's `rumur`; outside CI) |
 | `make picture` | the small routed picture in `runs/` |
+| `make handoff` | GDS, LEF abstract, netlist, slow and fast timing models and SPEF, and the SDC of each mode, for the A0 and B0 steppings, from their routed folders (`A0_BUILD`, `B0_BUILD`) |
+| `make pin_table` | `doc/pin_order.csv` from the routed DEF |
+| `make mem_views` | the memory views generated afresh in `build/mem/views`, which the sign-off compares with the committed ones |
 | `make ci` | everything CI runs |
 
 Each flow stage saves an `.odb` and a DEF under `build/rxe/` and is redone
@@ -140,6 +144,7 @@ scripts' platform folder (`$FLOW_HOME/platforms/asap7`).
 | `model/` | Murphi models of the buffer-placement protocol |
 | `constraints/` | the SDC for the `func`, `shift` and flow modes |
 | `flow/` | one Tcl script a stage and the settings by stage |
+| `handoff/` | scripts of the hand-off views of each stepping |
 | `tools/` | tool commands, the synthesis script and hooks |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `scripts/`, `tests/` | own checks, CI script and their bad inputs |
