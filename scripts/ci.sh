@@ -28,7 +28,8 @@ step() {
 # Function: lock, design, bench, mutants and coverage, then the checks
 # that need no layout
 function_lane() {
-  step signoff_function signoff run signoff/rxe.toml --only lock,design,bench,mutants,coverage \
+  step mem_views make mem_views
+  step signoff_function signoff run signoff/rxe.toml --only lock,rebuilt,design,bench,mutants,coverage \
     --out build/signoff/ci_function
   step own_checks_bad_inputs make check_scripts
   step reset_x make reset_x
@@ -71,7 +72,7 @@ wait $function_pid
 # Results
 # ==================================================================
 
-steps=(signoff_function own_checks_bad_inputs reset_x start_log walk flow_place floorplan_targets scan_chains_placed
+steps=(mem_views signoff_function own_checks_bad_inputs reset_x start_log walk flow_place floorplan_targets scan_chains_placed
        signoff_early flow_route equivalence scan_shift routed_targets slack_drc_integrity
        scan_chains_routed routed_clock_targets)
 passed=0
