@@ -319,14 +319,20 @@ marked planned needs a run that the testbench does not have.
      - A split packet's flush beat held for want of a write slot ahead of an
        unsplit packet, or a data walk entering a buffer whose first block
        ends in all ones in its low 12 bits, delayed later headers to 19
-       cycles.
+       cycles. With a one-block buffer just ahead of such a buffer, headers
+       in a burst reached 24 cycles.
      - high
-     - An unsplit first item may leave in the cycle of the held beat, and
-       the next buffer's address and its successor are registered ahead.
-       A one-block buffer followed at once by such a buffer can still hold
-       the stream a cycle; the case was not seen in 120 seeded runs.
+     - An unsplit first item may leave in the cycle of the held beat. The
+       data walk copies the high parts of the next buffer, of the buffer
+       after it and of the next packet's second data buffer every cycle,
+       and increments the copy that matches the record read after its last
+       step. The successor is then ready even when the walk leaves a
+       one-block buffer at once, and the stream no longer waits for it.
      - ``+test=parse``, ``+test=ctl_reset`` and ``+test=refill`` with the
-       header limit asserted on every packet, seeds 1 to 10 of every run
+       header limit asserted on every packet, seeds 1 to 10 of every run.
+       ``+test=walk``, with walks from a one-block buffer into such a
+       buffer in four forms, every header within the limit and the
+       walk's carry asserted
    * - DR28
      - The plan landed each bump on a 16 um pad drawn on M9. M9 is at most
        2 um wide (rule M9.W.5), and the sign-off's layout check of run R9

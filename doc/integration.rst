@@ -667,10 +667,6 @@ items with their causes.
 - The 16 um bump pads on M9 break the kit's maximum M9 width of 2 um, and
   must be drawn as slotted straps.
 - The ``clk`` skew at the slow corner is 69.4 ps against 60 ps.
-- A header can be written up to 24 cycles after its header window, against
-  18, when the data walk leaves a one-block buffer for a buffer whose first
-  block's address ends in all ones in its low 12 bits, and such holds add up
-  through a burst (testbench run ``+test=walk``).
 - Memory timing, area and power are typical-only estimates, derated by 10%
   in timing. ``fakeram7_256x32`` has no layout and is an empty cell in the
   GDS.

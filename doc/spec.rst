@@ -538,9 +538,9 @@ The staging read stream moves one payload beat a cycle, the rate at which
 the ingress takes beats, so it makes up a stall only when the ingress
 pauses, and every header behind a stall in a burst is late by the stall's
 length. The back end is therefore built so that the stream holds an item
-only when the write slots cannot take all of its beats, or for one rare
-case of the data walk (section 4.4). With both write ports ready, the slots
-are short only when three beats are due in one cycle.
+only when the write slots cannot take all of its beats. With both write
+ports ready, the slots are short only when three beats are due in one
+cycle.
 
 4.3 Write-port bandwidth and admission control
 ----------------------------------------------
@@ -652,18 +652,19 @@ header buffer's later blocks and the data walk's next block take the
 successor of the 30-bit high part of their address when the low 12 bits
 carry. The successors are registered every cycle from the record's load
 port, so they are ready for the packet's first item. The data walk takes
-the next data buffer's successor over two cycles, a copy of its address and
-then an increment. The successor is therefore late only when the walk
-enters a buffer of one block and leaves it in the next cycle. If the buffer
-after it holds more than one block and the first has all ones in its low 12
-bits, the stream then holds its item for a cycle.
+the next data buffer's successor over two cycles, a copy of its high part
+and then an increment, so no increment follows a record read. The high
+parts of the next buffer, of the buffer after it and of the next packet's
+second data buffer are copied every cycle, and the increment takes the copy
+that matches the record read after the walk's last step. The successor is
+therefore ready even when the walk leaves a buffer of one block in the
+cycle after entering it.
 
 The flush beat of a packet's last item that finds no free write slot is
 held in the data packer and leaves ahead of the next item's data beats. The
 merged beat of an unsplit packet's first item can leave in the same cycle,
 with the virtio-net header in its first 20 bytes, so the held beat delays
-no packet. Apart from that case of the data walk, the stream holds its item
-only when the write slots cannot take all of its beats.
+no packet.
 
 5 Receive function
 ==================

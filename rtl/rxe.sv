@@ -384,9 +384,11 @@ module rxe
   logic [1:0]          item_buffer;
   logic [41:0]         item_buffer_address;
   logic [11:0]         item_buffer_blocks_m1;
+  logic [29:0]         item_after_high;
   logic                packet_load;
   logic [41:0]         load_address;
   logic [11:0]         load_blocks_m1;
+  logic [29:0]         load_second_high;
 
   logic [1:0]          slot_free;
   logic [1:0]          hdr_offer;
@@ -402,7 +404,6 @@ module rxe
   logic [63:0]         hdr_second_strobe;
 
   logic                dat_pending_sent;
-  logic                dat_flush_ready;
   logic                dat_flush_left;
   logic                dat_pending;
   logic [TAG_BITS-1:0] dat_pending_tag;
@@ -468,12 +469,13 @@ module rxe
     .item_buffer           (item_buffer),
     .item_buffer_address   (item_buffer_address),
     .item_buffer_blocks_m1 (item_buffer_blocks_m1),
+    .item_after_high       (item_after_high),
     .load                  (packet_load),
     .load_address          (load_address),
     .load_blocks_m1        (load_blocks_m1),
+    .load_second_high      (load_second_high),
     .slot_free             (slot_free),
     .dat_pending           (dat_pending),
-    .dat_flush_ready       (dat_flush_ready),
     .hdr_fast              (hdr_fast),
     .hdr_sent              (hdr_sent),
     .hdr_kill              (hdr_kill),
@@ -544,13 +546,14 @@ module rxe
     .walk_load          (packet_load),
     .load_address       (load_address),
     .load_blocks_m1     (load_blocks_m1),
+    .load_second_high   (load_second_high),
     .record_buffer      (item_buffer),
     .record_address     (item_buffer_address),
     .record_blocks_m1   (item_buffer_blocks_m1),
+    .record_after_high  (item_after_high),
     .record_hash        (item_hash),
     .record_report      (item_report),
     .record_num_buffers (item_num_buffers),
-    .flush_ready        (dat_flush_ready),
     .pending_sent       (dat_pending_sent),
     .flush_left         (dat_flush_left),
     .pending            (dat_pending),

@@ -27,15 +27,16 @@ module rxe_dat_packer #(
   input  logic                           walk_load,
   input  logic [41:0]                    load_address,
   input  logic [11:0]                    load_blocks_m1,
+  input  logic [29:0]                    load_second_high,
   output logic [1:0]                     record_buffer,
   input  logic [41:0]                    record_address,
   input  logic [11:0]                    record_blocks_m1,
+  input  logic [29:0]                    record_after_high,
   input  logic [31:0]                    record_hash,
   input  logic [3:0]                     record_report,
   input  logic [2:0]                     record_num_buffers,
 
   // Flush beat
-  output logic                           flush_ready,
   input  logic                           pending_sent,
   input  logic                           flush_left,
   output logic                           pending,
@@ -110,21 +111,28 @@ module rxe_dat_packer #(
   // and a port. A carry leaves the low part at zero, so the successor is
   // needed only in the cycle after a load or a change of buffer, and it
   // comes from a register that follows the load port or the next
-  // buffer's address. The next buffer's successor takes two cycles,
-  // a copy and then an increment, so that no increment follows the
-  // record read. It is late only when the walk leaves a buffer of one
-  // block at once, and a new buffer whose first block has all ones in
-  // its low part then holds the stream for a cycle.
+  // buffer's address.
+  //
+  // The next buffer's successor takes two cycles, a copy and then an
+  // increment, so that no increment follows a record read. The high parts
+  // of the next buffer, of the buffer after it and of the loaded packet's
+  // second buffer are copied every cycle. The flags of the last step pick
+  // the copy that the record read now gives, and the increment follows.
+  // The successor is then ready even when the walk leaves a buffer in the
+  // cycle after entering it, and neither the load nor the pop selects
+  // ahead of the copies.
   logic [29:0] address_high;
   logic [11:0] address_low;
   logic [12:0] low_one;
   logic [29:0] high_next;
   logic [29:0] load_high_next;
   logic [29:0] buffer_high;
+  logic [29:0] after_high;
+  logic [29:0] second_high;
+  logic [29:0] read_high;
   logic [29:0] buffer_high_next;
   logic        loaded;
   logic        changed;
-  logic        changed_late;
   logic        kept;
   logic [29:0] successor;
   logic [41:0] address;
@@ -138,10 +146,11 @@ module rxe_dat_packer #(
   // One-hot select of the successor, so that it stays one gate deep
   assign successor = ({30{loaded}} & load_high_next) | ({30{changed}} & buffer_high_next) | ({30{kept}} & high_next);
 
+  assign read_high = ({30{loaded}} & second_high) | ({30{changed}} & after_high) | ({30{kept}} & buffer_high);
+
   assign address          = {address_high, address_low};
   assign address_plus_one = {low_one[12] ? successor : address_high, low_one[11:0]};
   assign address_after    = at_end ? record_address : address_plus_one;
-  assign flush_ready      = at_end | ~low_one[12] | ~changed_late;
   assign advance          = item_pop & item_to_dat & (item_pre | item_full);
   assign leave            = ~walk_load & advance & at_end;
 
@@ -176,17 +185,15 @@ module rxe_dat_packer #(
     high_next        <= high_successor(address_high);
     load_high_next   <= high_successor(load_address[41:12]);
     buffer_high      <= record_address[41:12];
-    buffer_high_next <= high_successor(buffer_high);
+    after_high       <= record_after_high;
+    second_high      <= load_second_high;
+    buffer_high_next <= high_successor(read_high);
   end
 
-  // The next buffer's successor is ready when the record read has held
-  // that buffer for two cycles, so whenever the buffer left was entered
-  // before the last cycle
   always_ff @(posedge clk) begin
-    loaded       <= walk_load;
-    changed      <= leave & kept;
-    changed_late <= leave & ~kept;
-    kept         <= ~walk_load & ~(advance & at_end);
+    loaded  <= walk_load;
+    changed <= leave;
+    kept    <= ~walk_load & ~(advance & at_end);
   end
 
   // ==================================================================
@@ -321,5 +328,12 @@ module rxe_dat_packer #(
   assign second_data    = (second_previous & second_previous_bits) | (rotated & second_rotated_bits);
   assign second_address = pending ? own_address : flush_address;
   assign second_strobe  = pending ? own_strobe : last_strobe;
+
+  // ==================================================================
+  // Assertions
+  // ==================================================================
+
+  a_walk_carry : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    advance && !walk_load && !at_end && low_one[12] |-> successor == high_successor(address_high));
 
 endmodule

@@ -53,16 +53,17 @@ module rxe_staging
   input  logic [1:0]                     item_buffer,
   output logic [41:0]                    item_buffer_address,
   output logic [11:0]                    item_buffer_blocks_m1,
+  output logic [29:0]                    item_after_high,
 
   // Record of the next packet, for the data packer's walk
   output logic                           load,
   output logic [41:0]                    load_address,
   output logic [11:0]                    load_blocks_m1,
+  output logic [29:0]                    load_second_high,
 
   // Write slots, and the beats that take them
   input  logic [1:0]                     slot_free,
   input  logic                           dat_pending,
-  input  logic                           dat_flush_ready,
   output logic                           hdr_fast,
   output logic                           hdr_sent,
   output logic                           hdr_kill,
@@ -372,6 +373,7 @@ module rxe_staging
   assign item_header_address = item_record.header_address;
   assign load_address        = load_record.data_address[0];
   assign load_blocks_m1      = load_record.data_blocks_m1[0];
+  assign load_second_high    = load_record.data_address[1][41:12];
 
   // The header buffer's next two blocks add to the low 12 bits of its
   // address when the packet is loaded, and take the high part's
@@ -402,6 +404,15 @@ module rxe_staging
       2'd1:    {item_buffer_address, item_buffer_blocks_m1} = {item_record.data_address[1], item_record.data_blocks_m1[1]};
       2'd2:    {item_buffer_address, item_buffer_blocks_m1} = {item_record.data_address[2], item_record.data_blocks_m1[2]};
       default: {item_buffer_address, item_buffer_blocks_m1} = {item_record.data_address[3], 12'hFFF};
+    endcase
+  end
+
+  // High part of the buffer after that one
+  always_comb begin
+    case (item_buffer)
+      2'd0:    item_after_high = item_record.data_address[1][41:12];
+      2'd1:    item_after_high = item_record.data_address[2][41:12];
+      default: item_after_high = item_record.data_address[3][41:12];
     endcase
   end
 
@@ -553,10 +564,7 @@ module rxe_staging
   assign one_slot  = slot_free[0] | slot_free[1];
   assign two_slots = slot_free[0] & slot_free[1];
 
-  // An item that steps the walk waits, and offers nothing, while the
-  // walk's next block is not ready, which is for a cycle at most after
-  // the walk leaves a buffer of one block.
-  assign own_ready = item_ready & current_to_dat & ~((item_pre | item_full) & ~dat_flush_ready);
+  assign own_ready = item_ready & current_to_dat;
   assign own_flush = current_last & packet.flush;
   assign dat_offer = 2'(dat_pending) + (own_ready ? 2'(item_full) + 2'(own_flush) : 2'd0);
 
@@ -568,9 +576,7 @@ module rxe_staging
   assign need_three = (header_two & data_one) | (header_one & data_two);
   assign fits       = two_slots ? ~need_three : one_slot ? ~need_two : ~(header_one | data_one);
 
-  // Every condition that holds the item back also withdraws its data
-  // beats from the offer, so that no beat leaves twice.
-  assign item_pop = item_ready & (~current_to_dat | own_ready) & fits;
+  assign item_pop = item_ready & fits;
   assign beat_pop = item_pop & ~packet.beatless;
   assign pre      = hdr_fast & one_slot & ~hdr_kill;
 
