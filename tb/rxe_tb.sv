@@ -1807,6 +1807,7 @@ module rxe_tb;
     rxe_frame   frame;
     rxe_outcome outcome;
     longint     high;
+    longint     lower;
     bit         split;
     int         lead_blocks;
     int         queue;
@@ -1821,20 +1822,23 @@ module rxe_tb;
     split       = form != 3;
     lead_blocks = (form == 1) ? 1 : (form == 2) ? 3 : 0;
 
-    // Buffers in rising address order, one 30-bit high part a queue
+    // Buffers in rising address order. The all-ones buffer takes a high
+    // part of its own, one above the others', so that a successor taken
+    // from the wrong buffer shows in the written address.
     foreach (queues[k]) begin
-      high = 64'h3c00_0000 | (64'(round * WALK_QUEUES + k) << 8) | 64'hff;
+      high  = 64'h3c00_0000 | (64'(round * WALK_QUEUES + k) << 8) | 64'hff;
+      lower = high - 1;
       header[k] = null;
       lead[k]   = null;
       if (split) begin
-        model.next_address = {high[29:0], 12'h000};
+        model.next_address = {lower[29:0], 12'h000};
         header[k] = model.new_buffer(2, 1'b1);
       end
       if (lead_blocks > 0) begin
-        model.next_address = {high[29:0], 12'h100};
+        model.next_address = {lower[29:0], 12'h100};
         lead[k] = model.new_buffer(lead_blocks, 1'b0);
       end
-      model.next_address = {high[29:0], 12'h200};
+      model.next_address = {lower[29:0], 12'h200};
       single[k] = model.new_buffer(1, 1'b0);
       model.next_address = {high[29:0], 12'hfff};
       ones[k] = model.new_buffer(4, 1'b0);
