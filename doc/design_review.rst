@@ -253,12 +253,15 @@ marked planned needs a run that the testbench does not have.
      - high
      - Write buffer of 18 entries, which is 2 + 15 + 1, and an assertion in
        the RTL that fires on an overflow. The two-step hash later shortened
-       the path to 13 cycles, so 16 entries would do and 18 are kept; the
-       model has not been rerun on the shorter path.
-     - Commit-pipeline model, capacity start state. Planned, at
-       ``LANES`` = 4: 40 stocked queues of bank 0 with one frame each at one
-       start a cycle, every frame placed and each queue's next frame at
-       slot 1
+       the path to 12 cycles from the owed bubble (14 from commit's
+       decision). The commit-pipeline model on that path needs 17 entries
+       and overflows with 16, so 18 are kept.
+     - Commit-pipeline model, capacity start state, on the 12-cycle path.
+       ``+test=bank`` at ``LANES`` = 2: 40 stocked queues of bank 0, two
+       rounds of one minimum-size frame a queue in one burst, every frame
+       placed at slots 0 and 1. At ``LANES`` = 4 the ingress holds such a
+       burst to 0.47 starts a cycle, so the planned case at one start a
+       cycle cannot be built
    * - DR22
      - A queue command takes the first free select slot, which may be the
        bubble that a waiting refill asked for. The refill then waits for

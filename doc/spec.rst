@@ -1201,8 +1201,12 @@ arrives 14 cycles later, when 16 entries are held, and a 17th is taken in
 the cycle of the first drain because a drained entry is not reused in that
 cycle. The write buffer needs 2 + 14 + 1 = 17 entries and holds 18. At
 ``LANES`` = 2 at most two dispatches come in any four cycles and the buffer
-drains in the gaps without bubbles, so the size matters at three and four
-lanes.
+drains in the gaps, so the size matters at three and four lanes. Because
+the count includes the last commit and the commit in progress, a burst of
+minimum-size frames into one bank still asks for bubbles at two lanes: 72 in
+a burst of 80 frames, which then start at 88.8% of the two-lane rate
+(``+test=bank``). Traffic spread over the four banks, as in the start-rate
+windows of section 12, asks for none.
 
 A refill at the head of its bank queue waits 2 cycles before it asks for a
 bubble, and asks when its bank holds more transfers than there are bubbles on
@@ -1255,8 +1259,8 @@ sizes and their run times on four threads.
      - write-buffer counts, bubble requests on the full bubble path, refill
        queue and its bubbles
      - back-to-back packets of distinct bank-0 queues, with refills
-     - about 6.3 M
-     - about 80 s
+     - about 7.0 M
+     - about 300 s
    * - Commit pipeline, command
      - one queue command into back-to-back packets that hit the write
        buffer
@@ -1279,10 +1283,11 @@ copy at every commit equal their commit-order values, that every queue state
 is in the write buffer or the memory, that no single-port memory sees two
 accesses in a cycle and that the write buffer never overflows. It also holds
 the owed bubbles and the wait of a refill at the head of its queue to
-bounds, and the wait of a queue command to a bound. The model still steps
-the earlier bubble path of 13 cycles from owed bubble to free select slot,
-two more than the RTL, with a refill bound of 30 cycles, so the bounds of
-section 6.4 at the RTL's shorter path are not yet model-checked.
+bounds, and the wait of a queue command to a bound. The model steps the
+RTL's bubble path of 12 cycles from owed bubble to free select slot, with a
+refill bound of 28 cycles. On that path it finds no error with write buffers
+of 18 and 17 entries and an overflow with 16 (run R11 of the testbench
+cases).
 
 The models leave out the following.
 
@@ -1638,7 +1643,8 @@ The testbench runs are listed below.
        frames against the 18-cycle limit
    * - ``+test=bank``
      - minimum-size traffic of one device whose queues share a bank, with no
-       drops
+       drops, ending with the capacity case: 40 stocked queues of bank 0 and
+       two rounds of one frame a queue in one burst
    * - ``+test=refill``
      - every refill transfer form, and refills racing a packet's commit
    * - ``+test=overrun``

@@ -22,14 +22,14 @@
 -- ==================================================================
 
 const
-  TRAVEL         : 13;     -- owed bubble to free state-read slot, cycles
+  TRAVEL         : 12;     -- owed bubble to free state-read slot, cycles
   WB_SIZE        : 18;     -- queue-state write buffer entries
   WB_THRESH      : 2;      -- entries a bank may hold without a bubble
   RQ_DEPTH       : 4;      -- refill transfers held a bank
   RQ_WAIT        : 2;      -- cycles a refill waits before a bubble
   FLIGHT_MAX     : 24;     -- own bubbles on the way
   OWED_MAX       : 15;     -- the ingress holds at most this many
-  FILL_BOUND     : 30;     -- cycles a refill may wait at the head
+  FILL_BOUND     : 28;     -- cycles a refill may wait at the head
   CMD_BOUND      : 20;     -- cycles a queue command waits for refills
   CMD_WAITS_FOR_IDLE : false;
 

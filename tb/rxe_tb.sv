@@ -147,6 +147,7 @@ module rxe_tb;
   int        last_activity;
   rxe_model  model;
   int        lanes;
+  int        error_stop = 25;
 
   bit        core_reset_active;
   int        core_reset_cycle;
@@ -203,7 +204,7 @@ module rxe_tb;
       rxe_log::fail($sformatf("watchdog expired at cycle %0d in test %s", cycle, test));
       end_run();
     end
-    if (rxe_log::errors >= 25)
+    if (rxe_log::errors >= error_stop)
       end_run();
   end
 
@@ -1546,6 +1547,94 @@ module rxe_tb;
       if (model.group_dropped.exists(g))
         rxe_log::fail($sformatf("%0d packets dropped with all queues in one bank", model.group_dropped[g]));
     end
+    bank_capacity();
+  endtask
+
+  // Write-buffer capacity: stocked queues of bank 0, two rounds of one
+  // minimum frame a queue back to back, refills stopped. A queue state
+  // lost from the write buffer sends the second frame to slot 0 again.
+  // The kinds are those whose split leaves data in a 64-byte frame.
+  localparam int CAPACITY_QUEUES = 40;
+
+  bit capacity_second = 1'b1;
+
+  task automatic bank_capacity();
+    int         queues[$];
+    rxe_buffer  header[CAPACITY_QUEUES][2];
+    rxe_buffer  data[CAPACITY_QUEUES][2];
+    rxe_packet  sent[2][CAPACITY_QUEUES];
+    rxe_frame   frame;
+    rxe_outcome outcome;
+    int         slot_a;
+    int         slot_b;
+    bit         lap_a;
+    bit         lap_b;
+    int         good[2];
+    int         kinds[$];
+    int         first;
+    int         last;
+    real        rate;
+    kinds = '{0, 1, 2, 4, 5};
+    for (int k = 0; k < CAPACITY_QUEUES; k++)
+      queues.push_back(4 * k);
+
+    // Two header and two data buffers a queue, posted before the burst
+    foreach (queues[k]) begin
+      traffic.queue_paused[queues[k]] = 1'b1;
+      queue_command(queues[k], 1'b1, 0, 0);
+    end
+    foreach (queues[k]) begin
+      for (int round = 0; round < 2; round++) begin
+        if (round == 1 && !capacity_second)
+          continue;
+        header[k][round] = engine_take(queues[k], 1'b1, slot_a, lap_a);
+        data[k][round]   = model.new_buffer(2, 1'b0);
+        void'(engine_take(queues[k], 1'b0, slot_b, lap_b, data[k][round]));
+        manual_push(refill_word(queues[k], 1'b1, 1'b1, slot_a, lap_a, header[k][round], 1'b1, 1'b0, slot_b, lap_b,
+                                data[k][round]),
+                    header[k][round], data[k][round], null, 0);
+      end
+    end
+    wait_refills_settled();
+
+    // Both rounds as one burst at the highest start rate
+    for (int round = 0; round < 2; round++) begin
+      foreach (queues[k]) begin
+        frame                = traffic.find_flow(2, kinds[(k + round) % kinds.size()], queues[k]);
+        frame.length         = (frame.header_bytes() > 64) ? frame.header_bytes() : 64;
+        sent[round][k]       = traffic.packet_from(2, frame);
+        sent[round][k].group = 7;
+      end
+    end
+    src_gap_pct = 0;
+    for (int round = 0; round < 2; round++) begin
+      foreach (queues[k])
+        send(sent[round][k]);
+    end
+    settle();
+
+    // Round r of every queue placed in the buffers of slot r
+    good = '{0, 0};
+    for (int round = 0; round < 2; round++) begin
+      foreach (queues[k]) begin
+        outcome = sent[round][k].outcome;
+        if (outcome == null || outcome.fate != FATE_PLACED || !outcome.split || outcome.data_slot != round
+            || outcome.data_buffers.size() != 1 || outcome.data_buffers[0] != data[k][round]
+            || outcome.header_buffer != header[k][round])
+          rxe_log::fail($sformatf("capacity: frame %0d of queue %0d was not placed in the buffers of slot %0d (%s)",
+                                  round + 1, queues[k], round, (outcome == null) ? "no outcome" : outcome.describe()));
+        else
+          good[round]++;
+      end
+    end
+    first = sent[0][0].t_window;
+    last  = sent[1][CAPACITY_QUEUES - 1].t_window;
+    rate  = 100.0 * (2 * CAPACITY_QUEUES - 1) * 4.0 / lanes / (last - first);
+    rxe_log::note($sformatf("capacity: %0d of %0d first frames at slot 0, %0d of %0d next frames at slot 1, %0d starts in %0d cycles, %0.1f%% of %0d/4 a cycle",
+                            good[0], CAPACITY_QUEUES, good[1], CAPACITY_QUEUES, 2 * CAPACITY_QUEUES - 1, last - first,
+                            rate, lanes));
+    foreach (queues[k])
+      traffic.queue_paused[queues[k]] = 1'b0;
   endtask
 
   // ---------------------------------------------------------------
@@ -2682,6 +2771,7 @@ module rxe_tb;
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    void'($value$plusargs("error_stop=%d", error_stop));
     void'($urandom(seed));
     cycle              = 0;
     ended              = 1'b0;
@@ -2755,6 +2845,7 @@ module rxe_tb;
     if (data[31:4] != 28'h5258451 || lanes < 2 || lanes > 4)
       rxe_log::fail($sformatf("ID reads %08h", data));
     model.lanes = lanes;
+    rxe_log::note($sformatf("%0d lanes", lanes));
     reg_read(A_ID, data);
 
     case (test)
