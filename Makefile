@@ -15,7 +15,7 @@ STAMPS  = $(BUILD)/stamps
 REPORTS = $(BUILD)/reports
 
 .PHONY: all synth floorplan pdn scan global_place detail_place place place_timing \
-        place_image early early_place model start_log start_log_bad walk walk_bad reset_x equiv equiv_bad scan_shift scan_shift_bad \
+        place_image early early_place model start_log start_log_bad walk walk_bad capacity capacity_bad lanes lanes_bad reset_x equiv equiv_bad scan_shift scan_shift_bad \
         check_floorplan check_chains check_chains_routed check_pending integrity_bad check_sources check_scripts picture \
         handoff handoff_a0 handoff_b0 pin_table mem_views signoff ci clean FORCE
 .DELETE_ON_ERROR:
@@ -298,6 +298,23 @@ walk:
 
 walk_bad:
 	bash tb/walk.sh --out $(BUILD)/walk_bad --case tests/cases/walk_short_tail.sv
+
+# Capacity case of bank 0 at the built lane count, and a case that stocks
+# one round only
+capacity:
+	bash tb/capacity.sh --out $(BUILD)/capacity
+
+capacity_bad:
+	bash tb/capacity.sh --out $(BUILD)/capacity_bad --case tests/cases/capacity_one_round.sv
+
+# Every bench run at three and four lanes (outside CI), and a case whose
+# lane count is not applied
+lanes:
+	bash tb/lanes.sh --lanes 3 --out $(BUILD)/lanes3
+	bash tb/lanes.sh --lanes 4 --out $(BUILD)/lanes4
+
+lanes_bad:
+	bash tb/lanes.sh --lanes 3 --out $(BUILD)/lanes_bad --case tests/cases/lanes_not_applied.sv
 
 # Four-state run from unknown inputs through both resets
 reset_x:

@@ -35,6 +35,7 @@ function_lane() {
   step reset_x make reset_x
   step start_log make start_log start_log_bad
   step walk make walk walk_bad
+  step capacity make capacity capacity_bad lanes_bad
 }
 
 # Flow at full size through detailed routing and the GDS, with the checks
@@ -72,7 +73,7 @@ wait $function_pid
 # Results
 # ==================================================================
 
-steps=(mem_views signoff_function own_checks_bad_inputs reset_x start_log walk flow_place floorplan_targets scan_chains_placed
+steps=(mem_views signoff_function own_checks_bad_inputs reset_x start_log walk capacity flow_place floorplan_targets scan_chains_placed
        signoff_early flow_route equivalence scan_shift routed_targets slack_drc_integrity
        scan_chains_routed routed_clock_targets)
 passed=0
