@@ -389,10 +389,12 @@ integrity_bad: $(BUILD)/6_final.odb
 check_scripts:
 	bash tests/run_checks.sh
 
-# Small routed picture for the README, written into runs/
-picture: $(BUILD)/6_final.odb
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/6_final.def IMAGE_PNG=runs/rxe_layout.png IMAGE_RESOLUTION=0.45 \
-	  openroad -exit -no_init flow/image.tcl > $(LOGS)/6_picture.log 2>&1
+# Small routed picture for the README, written into runs/, with cells
+# coloured by unit, macros, pins and bump pads, and no wires
+picture: $(BUILD)/6_final.odb flow/picture.py | $(LOGS)
+	klayout -zz -r flow/picture.py -rd def=$(BUILD)/6_final.def -rd out=runs/rxe_layout.png \
+	  -rd lefs="$(CELL_LEFS) $(MACRO_LEFS)" > $(LOGS)/6_picture.log 2>&1
+	@cat $(LOGS)/6_picture.log
 
 # Every stage to the GDS, the whole sign-off run and the own checks;
 # outside CI, since the sign-off run alone takes most of an hour

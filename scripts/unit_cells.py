@@ -57,8 +57,11 @@ def layout_units(path, units):
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
     if not section:
         return
+    # The supply nets list every scan flop and most buffers of layout, so
+    # a vote over them would hand those buffers to the unit with the most flops
     nets = [re.findall(r"\(\s*(\S+)\s+\S+\s*\)", body)
-            for body in re.split(r"^\s*-\s", section.group(1), flags=re.M)]
+            for body in re.split(r"^\s*-\s", section.group(1), flags=re.M)
+            if not re.search(r"\+\s*USE\s+(POWER|GROUND)\b", body)]
     for _ in range(8):
         changed = False
         for members in nets:
@@ -66,7 +69,7 @@ def layout_units(path, units):
             known = [units[name] for name in names if units.get(name, "top") != "top"]
             if not known:
                 continue
-            unit = max(set(known), key=known.count)
+            unit = max(sorted(set(known)), key=known.count)
             for name in names:
                 if units.get(name) == "top" and name not in FIXED_TOP:
                     units[name] = unit

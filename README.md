@@ -15,7 +15,8 @@ to integrate the tile is in [doc/integration.rst](doc/integration.rst).
 
 ![Routed rxe tile](runs/rxe_layout.png)
 
-The picture is the routed run R10 of [runs/runs.rst](runs/runs.rst).
+The picture is the routed run R10 of [runs/runs.rst](runs/runs.rst), drawn
+without its wires.
 
 ## Status
 
@@ -131,8 +132,9 @@ The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` is signed off. Synthesis, placement and routing,
 simulation and equivalence run on the tools named, with their versions and
 the step each runs, in [tools/README.rst](tools/README.rst). OpenROAD draws
-the pictures and KLayout merges the GDS. The ASAP7 kit comes from the flow
-scripts' platform folder (`$FLOW_HOME/platforms/asap7`).
+the stage pictures, and KLayout draws the picture above and merges the GDS.
+The ASAP7 kit comes from the flow scripts' platform folder
+(`$FLOW_HOME/platforms/asap7`).
 
 ## Layout of the repository
 
