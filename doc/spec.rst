@@ -1559,19 +1559,90 @@ target. Clock buffers may be SLVT and count in the SLVT share.
 =============
 
 The supplies are ``VDD`` and ``VSS``. Rails run on M1 and M2, straps on M5 and
-M6 over the core and the macros, and an M7 to M9 mesh carries the supply from
-the chip's bumps. The bumps land on 16 um M9 pads on a 50 um pitch for each
-rail, about 25 pads a rail over the core, with straps through each pad.
-Sign-off feeds each rail at nine points spread over each of those pads, not
-along whole straps. M8 and M9
-carry no signals.
+M6 over the core and the macros, and straps on M7, M8 and M9 carry the supply
+from the chip's bumps. M8 and M9 carry no signals, so they hold a dense mesh
+of 1.6 um straps, seven of each rail in every bump pitch.
 
-The static drop limit is 3% of the supply on each rail, 18.9 mV at 0.63 V.
-The tile is one level, so the whole of that limit belongs to it. The tile is
-estimated at about 115 mW, 60.6 mW of it in the macros, which is 183 mA a
-rail and 1.7 W/mm2 over the core. The estimate gives about 2% of drop, more
-over the logic-dense southern half, where the strap pitch is halved if
-needed.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 46
+
+   * - Layer
+     - Width (um)
+     - Pitch, each rail (um)
+     - Direction and connection
+   * - M1, M2
+     - 0.018
+     - 0.540
+     - rails along the rows, joined to M5
+   * - M5
+     - 0.120
+     - 5.40
+     - vertical, down to the memories' M4 pins
+   * - M6
+     - 0.288
+     - 5.40
+     - horizontal
+   * - M7
+     - 0.544
+     - 11.20
+     - vertical, V6 cuts on 0.078 um
+   * - M8
+     - 1.6
+     - 5.714
+     - horizontal, V8 cuts on 0.114 um to M9
+   * - M9
+     - 1.6
+     - 5.714
+     - vertical, under the pads
+
+The bumps of each rail stand on a 40 um square pitch, and the VSS array is
+offset from the VDD array by half a pitch in x and in y. Each bump lands on a
+16 um pad on the Pad layer, which is the rail's pin there. M9 may be at most
+2 um wide, so a pad stands on the three M9 straps of its rail that run under
+it, through V9 arrays of 40 nm cuts on a 0.2 um pitch. The strap pitch is the
+bump pitch divided by seven, an odd number, so that a strap of each rail runs
+through the centre of each of its pads.
+
+The lattice of both arrays, at half the bump pitch, is centred on the core
+and reaches as near its edges as the die allows. A pad's centre stands at
+least 5.84 um inside the core, where the pad's edge meets the die's. Twelve
+half pitches (240 um) fit across the core's 253.098 um and fourteen (280 um)
+along its 304.560 um, so the lattice starts 6.549 um and 12.280 um inside the
+core's southwest corner. The arrays are shown below, in die coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 20 20 36
+
+   * - Rail
+     - Pads
+     - Columns x (um)
+     - Rows y (um)
+     - Outermost pads inside the core edge (um)
+   * - VDD
+     - 56, 7 x 8
+     - 8.709 + 40 k
+     - 14.440 + 40 k
+     - 6.55 west and east, 12.28 south and north
+   * - VSS
+     - 42, 6 x 7
+     - 28.709 + 40 k
+     - 34.440 + 40 k
+     - 26.55 west and east, 32.28 south and north
+
+With the VSS array offset by half a pitch, one rail's outermost pads always
+stand half a pitch further in than the other's, and only the VDD array lies
+within half a pitch of every core edge. The M8 and M9 mesh carries the edge
+strips beyond the last VSS pads.
+
+Sign-off feeds each rail at nine points on each of its pads, on the Pad
+layer. The static drop limit is 3% of the supply on each rail, which is
+21 mV at the 0.7 V of the typical corner, where sign-off judges it. The tile
+is one level, so the whole of that limit belongs to it. In sign-off's
+workload run R11 draws 160.8 mW, 90.1 mW of it in the macros, which is
+230 mA a rail and 2.1 W/mm2 over the core. Its drop is 1.23% on ``VDD``
+and 1.32% on ``VSS``, worst in the top row of cells at the north edge.
 
 11 Scan
 =======

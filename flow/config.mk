@@ -121,11 +121,12 @@ export CLOCK_LAYERS     = M4-M7
 # Power grid
 # ==================================================================
 
-# Bumps of each rail on a square pitch, landing on M9 pads; the first
-# VDD bump and its straps stand this far from the core's southwest corner
-export BUMP_PITCH       = 50.0
+# Bumps of each rail on a square pitch, the VSS array offset by half a
+# pitch, on pads of the Pad layer. M8 and M9 hold this many straps of
+# each rail in a bump pitch, an odd number.
+export BUMP_PITCH       = 40.0
 export BUMP_PAD         = 16.0
-export BUMP_OFFSET      = 12.5
+export BUMP_STRAPS      = 7
 
 # ==================================================================
 # Scan

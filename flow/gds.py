@@ -42,6 +42,14 @@ lefdef = options.lefdef_config
 lefdef.lef_files = lef_paths
 lefdef.macro_resolution_mode = 2
 
+# The technology's map leaves out the Pad layer of the bump pads, which
+# would then fall on M3's number; it goes to the deck's 96
+layer_map = lefdef.layer_map
+layer_map.mmap("Pad : 96/0")
+layer_map.mmap("Pad.PIN : 96/251")
+layer_map.mmap("Pad.LABEL : 96/2")
+lefdef.layer_map = layer_map
+
 layout = pya.Layout()
 layout.read(def_path, options)
 top = layout.top_cell()
