@@ -75,7 +75,7 @@ ROUTE_INPUTS    = flow/load_corners.tcl $(PNR_HOOKS) $(SDC_FILE) $(LIBS_SLOW) $(
                   $(CELL_LEFS) $(MACRO_LEFS) $(KIT)/setRC.tcl
 ROUTE_SETTINGS  = $(DESIGN) $(THREADS) $(CORNERS) $(DONT_USE) $(SIGNAL_LAYERS) $(TRUNK_LAYERS) \
                   $(CLOCK_RC_LAYER) $(SDC_MODE) $(PNR_VERSION) $(HOLD_MARGIN) $(SLEW_MARGIN)
-CTS_SETTINGS    = $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MEMORY_BUFFER) $(CTS_CLUSTER_SIZE) \
+CTS_SETTINGS    = $(SCAN_ENABLE_LEAF) $(SCAN_ENABLE_SPAN) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MEMORY_BUFFERS) $(CTS_MEMORY_FEEDS) $(CTS_CLUSTER_SIZE) \
                   $(CTS_CLUSTER_DIAMETER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CLOCK_GATE_CELLS) \
                   $(CTL_CLOCK_INSERTION) $(CTL_PAD_BUFFER) $(CTL_PAD_TRIM) $(CTL_PAD_TRIM_COUNT) \
                   $(MACRO_HALO) $(CLOCK_NDR_WIDTH) $(CLOCK_NDR_SPACING)
@@ -92,7 +92,7 @@ $(STAMPS)/detail_route: $(BUILD)/5_1_global_route.odb FORCE
 	  -- "$(ROUTE_SETTINGS) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW)"
 
 $(STAMPS)/finish: $(BUILD)/5_2_detail_route.odb FORCE
-	@$(stamp) flow/finish.tcl $(BUILD)/5_2_detail_route.odb $(ROUTE_INPUTS) $(KIT)/rcx_patterns.rules \
+	@$(stamp) flow/finish.tcl flow/extract.tcl $(BUILD)/5_2_detail_route.odb $(ROUTE_INPUTS) $(KIT)/rcx_patterns.rules \
 	  -- "$(ROUTE_SETTINGS) $(FINISH_SETTINGS)"
 
 # ==================================================================

@@ -178,10 +178,15 @@ export TRUNK_LAYERS         = M6-M7
 
 export CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER      = BUFx16f_ASAP7_75t_L
-export CTS_MEMORY_BUFFER    = BUFx8_ASAP7_75t_L
 export CTS_CLUSTER_SIZE     = 24
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_MAX_SKEW         = 50
+
+# Each memory clock pin has a buffer of its own, fed from whichever of
+# the tree's nearest nets, and in whichever of these sizes, brings the
+# pin nearest to the registers' mean arrival
+export CTS_MEMORY_BUFFERS   = BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_MEMORY_FEEDS     = 12
 
 # Clock-net transition aim: the 80 ps limit less the slew margin below
 export CTS_MAX_SLEW         = 60

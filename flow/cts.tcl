@@ -51,7 +51,7 @@ clock_tree_synthesis \
   {*}$tree_options
 
 # ==================================================================
-# Memory clock pins on the leaves
+# Memory clock pins on the register tree
 # ==================================================================
 
 proc is_tree_buffer {inst} {
@@ -68,159 +68,198 @@ proc output_net {inst} {
   return NULL
 }
 
-# Leaf nets below a clock net: nets of the tree that drive registers.
-# Nets that drive only clock gates are left out, because the builder
-# feeds a gate well ahead of the registers behind it.
-proc leaf_nets {root} {
-  global env
-  set leaves {}
-  set queue  [list $root]
-  while {[llength $queue]} {
-    set net       [lindex $queue 0]
-    set queue     [lrange $queue 1 end]
-    set registers 0
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        continue
-      }
-      set inst   [$term getInst]
-      set master [$inst getMaster]
-      if {[is_tree_buffer $inst]} {
-        lappend queue [output_net $inst]
-      } elseif {[$master isSequential] && ![string match $env(CLOCK_GATE_CELLS) [$master getName]]} {
-        incr registers
-      }
-    }
-    if {$registers > 0} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-proc driver_location {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set box [[$term getInst] getBBox]
-      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-  }
-}
-
-# Each memory clock pin gets a buffer of its own in front of it, fed
-# from the nearest net that feeds register leaves, so that it arrives
-# with those leaves' registers without loading a leaf. A memory clock
-# pin loads up to 25 fF, more than a leaf buffer's cluster.
-proc input_net {inst} {
+proc input_term {inst} {
   foreach term [$inst getITerms] {
     if {[$term isInputSignal]} {
-      return [$term getNet]
+      return $term
     }
   }
   return NULL
 }
 
-set feeds          [dict create]
-set memory_buffers {}
-foreach entry $macro_clocks {
-  set name [lindex $entry 1]
-  if {[dict exists $feeds $name]} {
-    continue
-  }
-  set parents [dict create]
-  foreach leaf [leaf_nets [$block findNet $name]] {
-    foreach term [$leaf getITerms] {
-      if {[$term isOutputSignal]} {
-        set parent [input_net [$term getInst]]
-        dict set parents [$parent getName] [list $parent {*}[driver_location $parent]]
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Nets of a tree below its root buffer: every net that a tree buffer
+# drives. Gated branches stay out, since a clock gate is no tree buffer.
+proc tree_nets {root} {
+  set nets  {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] || ![is_tree_buffer [$term getInst]]} {
+        continue
+      }
+      set out [output_net [$term getInst]]
+      if {$out ne "NULL"} {
+        lappend nets  $out
+        lappend queue $out
       }
     }
   }
-  if {[dict size $parents] == 0} {
-    error "cts: the tree of $name has no register leaves"
-  }
-  dict set feeds $name [dict values $parents]
+  return $nets
 }
 
-set index 0
-foreach entry $macro_clocks {
-  lassign $entry pin name
-  lassign [$pin getAvgXY] found x y
-  set best     ""
-  set distance inf
-  foreach feed [dict get $feeds $name] {
-    lassign $feed net feed_x feed_y
-    set length [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
-    if {$length < $distance} {
-      set best     $net
-      set distance $length
-    }
-  }
-  $pin connect $best
-
-  # The buffer stands outside the halo, on the side that the pins face
-  set box      [[$pin getInst] getBBox]
-  set side     [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
-  set buffer_x [expr {$x / double($dbu) + $side * ($env(MACRO_HALO) + 1.0)}]
-  set buffer [insert_buffer -buffer_cell $env(CTS_MEMORY_BUFFER) \
-    -load_pins [list [[$pin getInst] getName]/[[$pin getMTerm] getName]] \
-    -location [list $buffer_x [expr {$y / double($dbu)}]] \
-    -buffer_name memory_clock_$index -net_name memory_clock_$index]
-  lappend memory_buffers [list $buffer $pin $name]
-  incr index
+proc pin_name {term} {
+  return [[$term getInst] getName]/[[$term getMTerm] getName]
 }
-puts [format "Memory clock pins on buffers beside register leaves: %d" $index]
 
-# A memory far from its feed's driver arrives late. Its buffer then
-# takes its input one level up the tree, where that brings the pin
-# nearer to the registers' mean arrival at the slow corner, unless the
-# longer wire breaks the tree's slew limit at the buffer's input (up to
-# 165 ps was seen there).
-set ::clock_tree_built 1
-set slow [lindex $env(CORNERS) 0]
-
-proc pin_arrival {pin clock corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 \
-    [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]]
+proc pin_arrival {term clock corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins [pin_name $term]]]
   set head "($clock ^) r "
   set at   [string first $head $text]
   scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late
   expr {($early + $late) / 2}
 }
 
+proc pin_slew {term} {
+  get_property [get_pins [pin_name $term]] slew_max
+}
+
+# Farthest of a memory pin's arrivals from the registers' means, with a
+# penalty where the buffer's input or the pin breaks the slew aim
+proc feed_score {pin clock input tree} {
+  global env slow fast
+  set worst 0.0
+  foreach corner [list $slow $fast] {
+    set worst [expr {max($worst, abs([pin_arrival $pin $clock $corner] - [dict get $tree $corner]))}]
+  }
+  set slew [expr {max([pin_slew $input], [pin_slew $pin])}]
+  expr {$slew <= $env(CTS_MAX_SLEW) ? $worst : $worst + 1000.0}
+}
+
+proc memory_score {memory} {
+  global trees
+  set clock [dict get $memory clock]
+  feed_score [dict get $memory pin] $clock [dict get $memory input] [dict get $trees $clock]
+}
+
+set ::clock_tree_built 1
+set slow [lindex $env(CORNERS) 0]
+set fast [lindex $env(CORNERS) end]
 estimate_parasitics -placement
-set raised 0
-set means  [dict create]
-foreach entry $memory_buffers {
-  lassign $entry buffer pin name
-  if {![dict exists $means $name]} {
-    dict set means $name [mean_clock_arrival $name $slow]
-  }
-  set mean    [dict get $means $name]
-  set input   [lindex [lmap term [$buffer getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
-  set feed    [$input getNet]
-  set driver  [lindex [lmap term [$feed getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
-  if {$driver eq "" || ![is_tree_buffer $driver]} {
+
+# Each net of the tree with the places of its cells, and the registers'
+# mean arrival at both corners, which the memory pins aim at
+set trees [dict create]
+foreach entry $macro_clocks {
+  set name [lindex $entry 1]
+  if {[dict exists $trees $name]} {
     continue
   }
-  set arrival [pin_arrival $pin $name $slow]
-  if {$arrival <= $mean} {
-    continue
+  set nets {}
+  foreach net [tree_nets [$block findNet $name]] {
+    set places [lmap term [$net getITerms] {centre [$term getInst]}]
+    lappend nets [list $net $places]
   }
-  $input disconnect
-  $input connect [input_net $driver]
-  estimate_parasitics -placement
-  set input_pin [get_pins [$buffer getName]/[[$input getMTerm] getName]]
-  if {abs([pin_arrival $pin $name $slow] - $mean) < $arrival - $mean &&
-      [get_property $input_pin slew_max] <= $env(CTS_MAX_SLEW)} {
-    incr raised
-  } else {
+  if {![llength $nets]} {
+    error "cts: the clock $name has no tree"
+  }
+  dict set trees $name [dict create nets $nets \
+    $slow [mean_clock_arrival $name $slow] $fast [mean_clock_arrival $name $fast]]
+}
+
+# Each memory clock pin gets a buffer of its own beside the pin, whose
+# input may go to any of the nearest nets of the tree, leaves and the
+# levels above them
+set memories {}
+set index    0
+foreach entry $macro_clocks {
+  lassign $entry pin name
+  lassign [$pin getAvgXY] found x y
+
+  set ranked {}
+  foreach item [dict get $trees $name nets] {
+    lassign $item net places
+    set distance inf
+    foreach place $places {
+      lassign $place place_x place_y
+      set distance [expr {min($distance, abs($place_x - $x) + abs($place_y - $y))}]
+    }
+    lappend ranked [list $distance $net]
+  }
+  set feeds [lmap item [lrange [lsort -real -index 0 $ranked] 0 [expr {$env(CTS_MEMORY_FEEDS) - 1}]] {
+    lindex $item 1
+  }]
+  $pin connect [lindex $feeds 0]
+
+  # The buffer stands outside the halo, on the side that the pins face
+  set box      [[$pin getInst] getBBox]
+  set side     [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+  set buffer_x [expr {$x / double($dbu) + $side * ($env(MACRO_HALO) + 1.0)}]
+  set buffer [insert_buffer -buffer_cell [lindex $env(CTS_MEMORY_BUFFERS) 0] \
+    -load_pins [list [pin_name $pin]] \
+    -location [list $buffer_x [expr {$y / double($dbu)}]] \
+    -buffer_name memory_clock_$index -net_name memory_clock_$index]
+  dict set memories $index [dict create pin $pin clock $name buffer $buffer input [input_term $buffer] \
+    feeds $feeds score inf feed [lindex $feeds 0] cell [lindex $env(CTS_MEMORY_BUFFERS) 0]]
+  incr index
+}
+
+# Every memory tries its nth nearest net in the same round, since each
+# round times the whole design once. Each keeps the feed that brings it
+# nearest to the registers' mean at both corners within the slew aim,
+# so a far memory takes its clock from a higher level, whose stronger
+# driver carries the longer wire. The buffer's size is chosen after.
+for {set rank 0} {$rank < $env(CTS_MEMORY_FEEDS)} {incr rank} {
+  set tried {}
+  dict for {index memory} $memories {
+    set net [lindex [dict get $memory feeds] $rank]
+    if {$net eq ""} {
+      continue
+    }
+    set input [dict get $memory input]
     $input disconnect
-    $input connect $feed
+    $input connect $net
+    lappend tried $index
+  }
+  if {![llength $tried]} {
+    break
+  }
+  estimate_parasitics -placement
+  foreach index $tried {
+    set memory [dict get $memories $index]
+    set trial [memory_score $memory]
+    if {$trial < [dict get $memory score]} {
+      dict set memories $index score $trial
+      dict set memories $index feed [[dict get $memory input] getNet]
+    }
   }
 }
+dict for {index memory} $memories {
+  set input [dict get $memory input]
+  $input disconnect
+  $input connect [dict get $memory feed]
+}
+
+foreach cell [lrange $env(CTS_MEMORY_BUFFERS) 1 end] {
+  set master [[ord::get_db] findMaster $cell]
+  dict for {index memory} $memories {
+    [dict get $memory buffer] swapMaster $master
+  }
+  estimate_parasitics -placement
+  dict for {index memory} $memories {
+    set trial [memory_score $memory]
+    if {$trial < [dict get $memory score]} {
+      dict set memories $index score $trial
+      dict set memories $index cell  $cell
+    }
+  }
+}
+dict for {index memory} $memories {
+  [dict get $memory buffer] swapMaster [[ord::get_db] findMaster [dict get $memory cell]]
+}
 estimate_parasitics -placement
-puts [format "Memory clock buffers fed one level up: %d" $raised]
+
+puts [format "Memory clock pins on buffers of their own: %d" [dict size $memories]]
+dict for {index memory} $memories {
+  puts [format "  %-52s %-28s %-20s %6.1f ps from the mean" [[[dict get $memory pin] getInst] getName] \
+    [[dict get $memory feed] getName] [dict get $memory cell] [dict get $memory score]]
+}
 
 # The tree is evened out once more with the memories on it
 if {[info commands balance_clock_tree] ne ""} {
@@ -286,6 +325,85 @@ puts [format "ctl_clk padded by %d buffers to %.1f ps" [llength $padding] $mean]
 # a wire of an unlisted width as a minimum-width taper without the rule.
 create_ndr -name clock_rule -width $env(CLOCK_NDR_WIDTH) -spacing $env(CLOCK_NDR_SPACING)
 assign_ndr -ndr clock_rule -all_clocks
+
+# ==================================================================
+# Scan enable leaves
+# ==================================================================
+
+# The tree builder moves clock gates toward their registers, up to 100 um,
+# which can stretch a scan-enable leaf, kept from the repairs, far past
+# its span (191 um and 167 ps in one trial). Such a leaf is split again
+# by location, each part on a leaf buffer of its own at its nearest load.
+proc split_by_span {items span} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= 1 || $width + $height <= $span} {
+    return [list $items]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+  set split  [expr {[llength $sorted] / 2}]
+  concat [split_by_span [lrange $sorted 0 [expr {$split - 1}]] $span] \
+         [split_by_span [lrange $sorted $split end] $span]
+}
+
+proc nearest_to_centre {group} {
+  set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group])}]
+  set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group])}]
+  lrange [lindex [lsort -real -index 0 [lmap item $group {
+    list [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}] [lindex $item 1] [lindex $item 2]
+  }]] 0] 1 2
+}
+
+set enable_span [expr {$env(SCAN_ENABLE_SPAN) * $dbu}]
+set leaf_master [[ord::get_db] findMaster $env(SCAN_ENABLE_LEAF)]
+set stretched 0
+set added     0
+foreach leaf [$block getInsts] {
+  if {![regexp {^scan_enable_0_\d+$} [$leaf getName]]} {
+    continue
+  }
+  set net   [output_net $leaf]
+  set feed  [[input_term $leaf] getNet]
+  set loads {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    lassign [$term getAvgXY] found x y
+    if {!$found} {
+      lassign [centre [$term getInst]] x y
+    }
+    lappend loads [list $term $x $y]
+  }
+  set groups [split_by_span $loads $enable_span]
+  if {[llength $groups] <= 1} {
+    continue
+  }
+  incr stretched
+  $leaf setLocation {*}[nearest_to_centre [lindex $groups 0]]
+  set part 0
+  foreach group [lrange $groups 1 end] {
+    incr part
+    set name    [$leaf getName]_$part
+    set buffer  [odb::dbInst_create $block $leaf_master $name]
+    set new_net [odb::dbNet_create $block ${name}_y]
+    foreach item $group {
+      set term [lindex $item 0]
+      $term disconnect
+      $term connect $new_net
+    }
+    [$buffer findITerm Y] connect $new_net
+    [$buffer findITerm A] connect $feed
+    $buffer setLocation {*}[nearest_to_centre $group]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    $new_net setDoNotTouch 1
+    incr added
+  }
+}
+puts "Scan enable leaves stretched by the tree: $stretched, split with $added more buffers"
 
 # ==================================================================
 # Timing repair on the tree

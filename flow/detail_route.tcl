@@ -26,6 +26,14 @@ if {[info commands balance_clock_tree] ne ""} {
   balance_clock_tree $env(CTS_MAX_SKEW) $env(CTS_MAX_SLEW) $env(KIT)/rcx_patterns.rules
 }
 
+# Port budgets count from the register nearest the mean arrival, which
+# was picked when the constraints were read, before any wire was known.
+# The constraints are read again on extracted wires, so that hold repair
+# sees input paths as sign-off does (in R10 the first pick came 6 ps
+# late at the fast corner).
+extract_parasitics -for_timing -ext_model_file $env(KIT)/rcx_patterns.rules
+read_sdc $env(SDC_FILE)
+
 # The router's own repair reroutes what it changes, extracts again and
 # undoes rounds that lose
 if {[info commands repair_routed] ne ""} {

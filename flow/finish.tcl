@@ -32,7 +32,7 @@ set antennas [check_antennas -report_file $build/reports/6_final_antennas.txt]
 # Final checkpoint
 # ==================================================================
 
-# The DEF is written before extraction, which drops the router's patches
+# The DEF holds the router's patches, which sign-off reads from it
 save_checkpoint 6_final
 
 # Taps, fill and decap carry no logic, so the netlist leaves them out
@@ -42,9 +42,20 @@ write_verilog -remove_cells [concat $env(TAP_CELL) $env(FILL_CELLS)] $build/6_fi
 # Routed timing
 # ==================================================================
 
-# The kit has one set of extraction rules, which serves both corners
-extract_parasitics -ext_model_file $env(KIT)/rcx_patterns.rules
-write_spef $build/6_final.spef
+# The final DEF is extracted by OpenROAD's extractor, which sign-off
+# uses too, because the router's own extraction read fast-corner hold
+# up to 3 ps better on the same layout (R10). The kit has one set of
+# extraction rules, which serves both corners.
+set env(EXTRACT_DEF)  $build/6_final.def
+set env(EXTRACT_SPEF) $build/6_final.spef
+exec openroad -no_init -no_splash -threads $env(THREADS) -exit flow/extract.tcl >@ stdout 2>@ stderr
+foreach corner $env(CORNERS) {
+  read_spef -corner $corner $build/6_final.spef
+}
+
+# The input budgets' reference register is picked again on these wires,
+# and the parasitics are read once more after the constraints
+read_sdc $env(SDC_FILE)
 foreach corner $env(CORNERS) {
   read_spef -corner $corner $build/6_final.spef
 }
@@ -67,3 +78,7 @@ close $out
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -corner [lindex $env(CORNERS) 0] -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -corner [lindex $env(CORNERS) end] -fields {slew cap fanout} -digits 1 >> $report
+
+# Worst hold ends at the fast corner, one path each
+report_checks -path_delay min -corner [lindex $env(CORNERS) end] -group_path_count 20 -endpoint_path_count 1 \
+  -format summary -digits 2 > $build/reports/6_final_hold.txt

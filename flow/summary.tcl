@@ -40,6 +40,8 @@ set core_height [um [$core dy]]
 set cell_area  0.0
 set macro_area 0.0
 set cells      0
+set hold_cells 0
+set hold_area  0.0
 set flavours   [dict create L 0 R 0 SL 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -57,6 +59,12 @@ foreach inst [$block getInsts] {
     continue
   }
   incr cells
+
+  # Hold repair names its buffers hold*
+  if {[string match hold* [$inst getName]]} {
+    incr hold_cells
+    set hold_area [expr {$hold_area + $area}]
+  }
   if {[regexp {_ASAP7_75t_(SL|L|R)$} $name -> flavour]} {
     dict incr flavours $flavour
   }
@@ -64,6 +72,7 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set aspect      [expr {$core_height / $core_width}]
 set slvt        [expr {100.0 * [dict get $flavours SL] / $cells}]
+set hold_share  [expr {100.0 * $hold_area / $cell_area}]
 
 # ==================================================================
 # Clock arrivals
@@ -141,6 +150,9 @@ puts $out [format {  "macro_area_um2": %.1f,} $macro_area]
 puts $out [format {  "utilization_pct": %.2f,} $utilization]
 puts $out [format {  "standard_cells": %d,} $cells]
 puts $out [format {  "slvt_pct": %.2f,} $slvt]
+puts $out [format {  "hold_buffers": %d,} $hold_cells]
+puts $out [format {  "hold_buffer_area_um2": %.1f,} $hold_area]
+puts $out [format {  "hold_buffer_pct": %.2f,} $hold_share]
 puts $out "  \"clocks\": \{"
 set clock_lines {}
 dict for {clock corners} $clocks {
@@ -162,6 +174,7 @@ puts [format "%-26s %s (%s wires)" "Stage" $stage $wires]
 puts [format "%-26s %.1f x %.1f um, aspect %.3f" "Core" $core_width $core_height $aspect]
 puts [format "%-26s %.2f%% (cells %.0f um2, macros %.0f um2)" "Utilization" $utilization $cell_area $macro_area]
 puts [format "%-26s %.2f%% of %d cells" "SLVT" $slvt $cells]
+puts [format "%-26s %d, %.0f um2, %.2f%% of cell area" "Hold buffers" $hold_cells $hold_area $hold_share]
 puts [format "%-8s %-6s %6s %7s %8s %8s %8s %8s" clock corner sinks memory "mean ps" "min ps" "max ps" "skew ps"]
 dict for {clock corners} $clocks {
   dict for {corner figures} $corners {
