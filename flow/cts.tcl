@@ -382,6 +382,9 @@ foreach leaf [$block getInsts] {
     continue
   }
   incr stretched
+  $net setDoNotTouch 0
+  $feed setDoNotTouch 0
+  $leaf setDoNotTouch 0
   $leaf setLocation {*}[nearest_to_centre [lindex $groups 0]]
   set part 0
   foreach group [lrange $groups 1 end] {
@@ -402,6 +405,9 @@ foreach leaf [$block getInsts] {
     $new_net setDoNotTouch 1
     incr added
   }
+  $net setDoNotTouch 1
+  $feed setDoNotTouch 1
+  $leaf setDoNotTouch 1
 }
 puts "Scan enable leaves stretched by the tree: $stretched, split with $added more buffers"
 
