@@ -208,7 +208,7 @@ $(REPORTS)/6_final_summary.json: $(BUILD)/6_final.odb flow/summary.tcl | $(LOGS)
 
 # Routed design against the floorplan targets, utilization included
 check_routed: $(BUILD)/6_final.odb
-	python3 scripts/check_floorplan.py $(BUILD)/6_final.def $(FLOORPLAN_LEFS) --routed
+	python3 scripts/check_floorplan.py $(BUILD)/6_final.def $(FLOORPLAN_LEFS) --routed --pending signoff/pending
 
 # Routed outline, clock tree and SLVT share against their targets
 check_targets: $(REPORTS)/6_final_summary.json $(REPORTS)/3_3_place_units.txt

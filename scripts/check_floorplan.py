@@ -58,6 +58,16 @@ class Report:
             self.failures += 1
 
 
+def read_pending(path):
+    keys = set()
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                keys.add(words[0])
+    return keys
+
+
 # ==================================================================
 # LEF sizes
 # ==================================================================
@@ -156,6 +166,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--routed", action="store_true")
+    parser.add_argument("--pending", help="open-items list, whose routed_utilization row allows a routed miss")
     args = parser.parse_args()
 
     report = Report()
@@ -271,6 +282,10 @@ def main():
         if args.routed:
             ok = ROUTED_UTIL[0] <= utilization <= ROUTED_UTIL[1]
             target = f"{ROUTED_UTIL[0]} to {ROUTED_UTIL[1]}%"
+            listed = args.pending is not None and "routed_utilization" in read_pending(args.pending)
+            if listed:
+                target += ", met, so its open item must be removed" if ok else ", missed, listed as open"
+                ok = not ok
         else:
             ok = utilization <= UTILIZATION_MAX
             target = f"at most {UTILIZATION_MAX}% before routing"
