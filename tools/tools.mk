@@ -32,6 +32,7 @@ SIM_TOOL       = poppy
 SIM_RUN        = $(SIM_TOOL) sim
 EQUIV_TOOL     = eqcheck
 EQUIV_RUN      = tools/equiv.sh
+EQUIV_NETLISTS_RUN = tools/equiv_netlists.sh
 
 # Threads and wall budget of one proof, in seconds
 export EQUIV_THREADS ?= 4
