@@ -190,13 +190,15 @@ MEM_GDS       = $(foreach m,$(MACROS),$(MEM_GDS_DIR)/$(m).gds)
 CELL_GDS      = $(foreach tag,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 LAYOUT_TECH   = $(KIT)/KLayout/asap7.lyt
 
+GDS_STREAM    = klayout -zz -r flow/gds.py -rd tech=$(LAYOUT_TECH) \
+                  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))" \
+                  -rd layouts="$(abspath $(CELL_GDS) $(MEM_GDS))" -rd empty='^fakeram7_'
+
 $(MEM_GDS) &: mem/gen_macros.py
 	$(MAKE) -C mem gds BUILD_DIR=$(abspath $(MEM_GDS_DIR))
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py $(MEM_GDS) | $(LOGS)
-	klayout -zz -r flow/gds.py -rd def=$(BUILD)/6_final.def -rd out=$@ -rd tech=$(LAYOUT_TECH) \
-	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))" \
-	  -rd layouts="$(abspath $(CELL_GDS) $(MEM_GDS))" -rd empty='^fakeram7_' > $(LOGS)/6_gds.log 2>&1
+	$(GDS_STREAM) -rd def=$(BUILD)/6_final.def -rd out=$@ > $(LOGS)/6_gds.log 2>&1
 
 $(REPORTS)/6_final.png: $(BUILD)/6_final.odb flow/image.tcl | $(LOGS)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/6_final.def IMAGE_PNG=$@ \
@@ -249,6 +251,83 @@ MEM_VIEWS_DIR ?= build/mem/views
 mem_views:
 	@mkdir -p $(MEM_VIEWS_DIR)
 	cd mem && python3 gen_macros.py --views $(abspath $(MEM_VIEWS_DIR))
+
+# ==================================================================
+# B0 stepping: hold and slew ECO on the routed A0 design
+# ==================================================================
+
+.PHONY: eco eco_check eco_bad equiv_b0 equiv_b0_bad
+
+# A0's routed design and the sign-off's parasitics of it; B0 is written
+# beside them and keeps A0's file names
+ECO_INPUT    ?= $(BUILD)
+ECO_OUTPUT   ?= $(ECO_INPUT)/b0
+ECO_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+ECO_SDC       = constraints/rxe_b0.sdc
+
+# Sign-off corners behind the flow's slow and fast ones
+ECO_SPEF_CORNERS = SS FF
+ECO_SPEF         = $(foreach corner,$(ECO_SPEF_CORNERS),$(ECO_SPEF_DIR)/$(corner).spef)
+
+# Hold is repaired 8 ps past the SDC's 10 ps, because the flow's session
+# picks the input budgets' reference register with both corners loaded,
+# and on R10 read port paths 6 ps better than sign-off does at the fast
+# corner alone. Data nets aim 10% under the SDC's 120 ps, and scan
+# enable leaves grow through these sizes until they do.
+ECO_HOLD_MARGIN    = 8
+ECO_SLEW_LIMIT     = 120
+ECO_SLEW_MARGIN    = 10
+ECO_ENABLE_SIZES   = BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+ECO_BUFFER_PERCENT = 3
+ECO_SETTINGS       = $(ECO_SPEF_CORNERS) $(ECO_HOLD_MARGIN) $(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN) $(ECO_ENABLE_SIZES) \
+                     $(ECO_BUFFER_PERCENT) $(FILL_CELLS)
+
+eco: $(ECO_OUTPUT)/6_final.gds
+
+$(ECO_OUTPUT)/stamps/eco: FORCE
+	@$(stamp) eco/eco.tcl eco/misses.tcl $(ECO_SDC) $(ECO_INPUT)/6_final.odb $(ECO_SPEF) $(ROUTE_INPUTS) \
+	  -- "$(ROUTE_SETTINGS) $(ECO_SETTINGS)"
+
+# The B0 database comes with its DEF, netlist and SPEF
+$(ECO_OUTPUT)/6_final.odb: $(ECO_OUTPUT)/stamps/eco
+	@mkdir -p $(ECO_OUTPUT)/logs
+	SDC_FILE=$(ECO_SDC) ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_OUTPUT) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+	  ECO_SPEF_CORNERS="$(ECO_SPEF_CORNERS)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_ENABLE_SIZES="$(ECO_ENABLE_SIZES)" \
+	  ECO_BUFFER_PERCENT=$(ECO_BUFFER_PERCENT) \
+	  $(PNR_RUN) eco/eco.tcl > $(ECO_OUTPUT)/logs/b0_eco.log 2>&1
+	@cat $(ECO_OUTPUT)/reports/b0_eco.txt
+
+$(ECO_OUTPUT)/6_final.gds: $(ECO_OUTPUT)/6_final.odb flow/gds.py $(MEM_GDS)
+	$(GDS_STREAM) -rd def=$(ECO_OUTPUT)/6_final.def -rd out=$@ > $(ECO_OUTPUT)/logs/6_gds.log 2>&1
+
+# Added, moved and resized cells, flops, hold buffers and SLVT of B0
+# against A0; the rows of any miss are written for signoff/pending
+ECO_LEFS = $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+ECO_CHECK = python3 scripts/check_eco.py $(ECO_LEFS) --fill $(FILL_CELLS) --tap $(TAP_CELL)
+
+eco_check: $(ECO_OUTPUT)/6_final.odb
+	$(ECO_CHECK) $(ECO_INPUT)/6_final.def $(ECO_OUTPUT)/6_final.def --pending-rows $(ECO_OUTPUT)/reports/eco_pending.txt
+
+# A B0 with a new flop, too many buffers and a resized cell must fail
+eco_bad:
+	@mkdir -p $(BUILD)/checks; status=0; $(ECO_CHECK) tests/cases/eco_a0.def tests/cases/eco_b0_bad.def > $(BUILD)/checks/eco_bad.out 2>&1 || status=$$?; \
+	cat $(BUILD)/checks/eco_bad.out; \
+	if [ $$status -ne 0 ] && grep -q "FAIL  added_flops" $(BUILD)/checks/eco_bad.out \
+	   && grep -q "FAIL  hold_buffer_area" $(BUILD)/checks/eco_bad.out; then \
+	  echo "eco_bad: the added flop and the hold-buffer area were found"; \
+	else echo "eco_bad: expected the planted faults to fail"; exit 1; fi
+
+# B0's netlist against A0's, register by register with scan, and a copy
+# whose reserved cpl_data[63] is driven high, which must not pass
+equiv_b0: $(ECO_OUTPUT)/6_final.odb
+	$(EQUIV_NETLISTS_RUN) $(ECO_INPUT)/6_final.v $(ECO_OUTPUT)/6_final.v $(ECO_OUTPUT)/equiv
+
+equiv_b0_bad: $(ECO_OUTPUT)/6_final.odb
+	@status=0; $(EQUIV_NETLISTS_RUN) $(ECO_INPUT)/6_final.v $(ECO_OUTPUT)/6_final.v \
+	  $(ECO_OUTPUT)/equiv_bad --fault || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "equiv_b0_bad: the planted fault was found (counterexample)"; \
+	else echo "equiv_b0_bad: expected a counterexample (exit 1) on the faulty copy, got exit $$status"; exit 1; fi
 
 # ==================================================================
 # Checks

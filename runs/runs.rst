@@ -118,6 +118,16 @@ A record of each run that decided something follows the table.
      - 0
      - 101,772 / 124,599
      - r9_r10_signoff.rst
+   * - R10 B0
+     - B0 ECO of R10 (``make eco``), 10 ps hold uncertainty, 120 ps data transition
+     - routed, GDS
+     - +2.7 (routed)
+     - 0
+     - +8.3 (10 ps uncertainty)
+     - not routed in full
+     - 0
+     - 101,772 / 136,256 (routed)
+     - b0_eco.rst
 
 R8: scan chains and the scan-enable tree
 ========================================

@@ -1,0 +1,229 @@
+# ------------------------------------------------------------------
+# eco.tcl    B0 hold and slew ECO on the routed A0 design
+# ------------------------------------------------------------------
+
+# The loader and its checkpoints write into the B0 folder
+set stage_input $env(ECO_INPUT)/6_final.odb
+set env(BUILD)  $env(ECO_OUTPUT)
+source flow/load_corners.tcl
+source eco/misses.tcl
+
+set report $build/reports/b0_eco.txt
+set block  [ord::get_db_block]
+
+# ==================================================================
+# Sign-off parasitics
+# ==================================================================
+
+# Every unchanged net keeps the sign-off's extraction of A0, so the
+# repair starts from the figures that sign-off reads
+foreach corner $env(CORNERS) name $env(ECO_SPEF_CORNERS) {
+  read_spef -corner $corner $env(ECO_SPEF_DIR)/$name.spef
+}
+
+set out [open $report w]
+puts $out "B0 ECO on $stage_input"
+puts $out ""
+write_misses $out A0 "A0, sign-off parasitics" $env(ECO_HOLD_MARGIN)
+
+# ==================================================================
+# Start state
+# ==================================================================
+
+# Cells, places and connections of A0, to tell afterwards what changed
+proc cell_state {inst} {
+  list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]
+}
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [cell_state $inst]
+}
+
+proc net_pins {net} {
+  lsort [lmap pin [$net getITerms] { string cat [[$pin getInst] getName] / [[$pin getMTerm] getName] }]
+}
+set start_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set start_nets [$net getName] [net_pins $net]
+  }
+}
+
+# ==================================================================
+# Repair
+# ==================================================================
+
+remove_fillers
+global_route -start_incremental
+
+# A0 cells keep their size and place, so that the clock tree, the
+# memories and the placement stay as signed off
+set kept [get_cells *]
+set_dont_touch $kept
+
+# Scan enable leaves
+# A leaf of the scan enable tree drives 16 loads over up to 40 um, and
+# repair_design's estimate of such a net misses what the extraction
+# shows. A leaf buffer whose net breaks the limit less the margin on
+# the sign-off's extraction takes the smallest larger drive that meets it.
+set slew_limit [expr {$env(ECO_SLEW_LIMIT) * (1.0 - $env(ECO_SLEW_MARGIN) / 100.0)}]
+
+proc net_slew {driver} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $driver/Y]]] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+foreach output [get_pins scan_enable_*/Y] {
+  set driver [get_full_name [get_cells -of_objects $output]]
+  set before [net_slew $driver]
+  if {$before <= $slew_limit} continue
+  unset_dont_touch [get_cells $driver]
+  foreach size $env(ECO_ENABLE_SIZES) {
+    replace_cell [get_cells $driver] [get_lib_cells */$size]
+    if {[net_slew $driver] <= $slew_limit} break
+  }
+  puts $out [format "scan enable leaf %-22s %6.1f ps, as %-20s %6.1f ps" $driver $before $size [net_slew $driver]]
+}
+puts $out ""
+
+# Data nets to the B0 transition limit of the SDC
+repair_design -slew_margin $env(ECO_SLEW_MARGIN)
+
+# Hold at the fast corner to the B0 uncertainty of the SDC and the
+# margin; the added buffers are capped below the added-cell bound
+repair_timing -hold -hold_margin $env(ECO_HOLD_MARGIN) -max_buffer_percent $env(ECO_BUFFER_PERCENT) \
+  -skip_cell_moves -skip_placing_again
+
+unset_dont_touch $kept
+
+# ==================================================================
+# Placement of the new cells
+# ==================================================================
+
+# Cells that repair moved go back to their A0 places, and every
+# unchanged cell is locked while the new and resized ones are legalized
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} continue
+  lassign [dict get $start_cells $name] master x y orient
+  if {[[$inst getMaster] getName] eq $master} {
+    $inst setOrient $orient
+    $inst setOrigin $x $y
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_cells $name]
+      && [dict get $start_cells $name] eq [cell_state $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ==================================================================
+# Changed nets
+# ==================================================================
+
+# A net is routed again when its pins changed, one of its cells is new,
+# moved or resized, or the repair took up its wire
+set added   0
+set changed 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    incr added
+  } elseif {[dict get $start_cells $name] ne [cell_state $inst]} {
+    incr changed
+  } else {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]
+      || ([$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1)} {
+    dict set touched $name $net
+  }
+}
+
+proc unroute {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+dict for {name net} $touched {
+  unroute $net
+}
+puts $out ""
+puts $out [format "%-28s %8d" "cells added" $added]
+puts $out [format "%-28s %8d" "cells moved or resized" $changed]
+puts $out [format "%-28s %8d" "nets routed again" [dict size $touched]]
+flush $out
+
+# ==================================================================
+# Routes of the changed nets
+# ==================================================================
+
+global_route -end_incremental
+
+# The router can stop on a pin without an access point on a net that
+# was not touched (DRT-1231); that net's wire is taken up as well and
+# the route is run again
+set tries 0
+while {[catch {detailed_route -output_drc $build/reports/b0_route_drc.rpt -verbose 1} message]} {
+  if {![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name] || [incr tries] > 5} {
+    error $message
+  }
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  puts $out "detailed route stopped at $inst_name/$pin_name, net [$net getName] routed again"
+  unroute $net
+}
+
+# ==================================================================
+# Fill and checks
+# ==================================================================
+
+filler_placement $env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+drt::check_drc -output_file $build/reports/b0_drc.rpt
+set handle  [open $build/reports/b0_drc.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $handle]]
+close $handle
+puts $out [format "%-28s %8d" "router DRC markers" $markers]
+
+# ==================================================================
+# Final checkpoint
+# ==================================================================
+
+# The DEF is written before extraction, as in A0's finish
+save_checkpoint 6_final
+write_verilog -remove_cells [concat $env(TAP_CELL) $env(FILL_CELLS)] $build/6_final.v
+
+extract_parasitics -ext_model_file $env(KIT)/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach corner $env(CORNERS) {
+  read_spef -corner $corner $build/6_final.spef
+}
+
+puts $out ""
+write_misses $out B0 "B0, extracted" $env(ECO_HOLD_MARGIN)
+close $out

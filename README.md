@@ -114,6 +114,8 @@ outside CI.
 | `make check_chains check_chains_routed scan_shift` | scan chains traced in the DEF and shifted through the placed netlist |
 | `make check_targets reset_x` | routed clock, outline and SLVT targets; four-state reset run |
 | `make equiv equiv_bad` | routed netlist against the RTL, and a copy with a planted fault |
+| `make eco` | B0 stepping: hold and transition ECO on the routed A0 design into `build/rxe/b0/` (input `ECO_INPUT`, sign-off parasitics `ECO_SPEF_DIR`), with its own DEF, GDS, netlist and SPEF |
+| `make eco_check eco_bad equiv_b0 equiv_b0_bad` | B0 against its bounds on A0 and a planted bad case, and the B0 netlist against A0's with a planted fault |
 | `make signoff` | every stage, the whole sign-off and every own check (outside CI) |
 | `make model` | the two protocol models (needs Debian's `rumur`; outside CI) |
 | `make picture` | the small routed picture in `runs/` |
