@@ -239,7 +239,7 @@ handoff_b0:
 	$(MAKE) -f handoff/handoff.mk STEP=b0 SOURCE=$(B0_BUILD) SDC=$(B0_SDC) OUT=$(HANDOFF)/b0
 
 # The committed pin table, written again from the routed A0 design
-PIN_RUN ?= R10
+PIN_RUN ?= R11
 
 pin_table: $(BUILD)/6_final.def
 	python3 scripts/pin_table.py $< --run $(PIN_RUN) -o doc/pin_order.csv
