@@ -272,15 +272,17 @@ ECO_SPEF         = $(foreach corner,$(ECO_SPEF_CORNERS),$(ECO_SPEF_DIR)/$(corner
 # Hold is repaired 8 ps past the SDC's 10 ps, because the flow's session
 # picks the input budgets' reference register with both corners loaded,
 # and on R10 read port paths 6 ps better than sign-off does at the fast
-# corner alone. Data nets aim 10% under the SDC's 120 ps, and scan
-# enable leaves grow through these sizes until they do.
+# corner alone. Data nets aim 10% under the SDC's 120 ps. Scan enable
+# drivers grow through these sizes until they do, and one that misses at
+# the largest is copied, up to the given number of copies in all.
 ECO_HOLD_MARGIN    = 8
 ECO_SLEW_LIMIT     = 120
 ECO_SLEW_MARGIN    = 10
 ECO_ENABLE_SIZES   = BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+ECO_ENABLE_COPIES  = 64
 ECO_BUFFER_PERCENT = 3
 ECO_SETTINGS       = $(ECO_SPEF_CORNERS) $(ECO_HOLD_MARGIN) $(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN) $(ECO_ENABLE_SIZES) \
-                     $(ECO_BUFFER_PERCENT) $(FILL_CELLS)
+                     $(ECO_ENABLE_COPIES) $(ECO_BUFFER_PERCENT) $(FILL_CELLS)
 
 eco: $(ECO_OUTPUT)/6_final.gds
 
@@ -294,7 +296,7 @@ $(ECO_OUTPUT)/6_final.odb: $(ECO_OUTPUT)/stamps/eco
 	SDC_FILE=$(ECO_SDC) ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_OUTPUT) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 	  ECO_SPEF_CORNERS="$(ECO_SPEF_CORNERS)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_ENABLE_SIZES="$(ECO_ENABLE_SIZES)" \
-	  ECO_BUFFER_PERCENT=$(ECO_BUFFER_PERCENT) \
+	  ECO_ENABLE_COPIES=$(ECO_ENABLE_COPIES) ECO_BUFFER_PERCENT=$(ECO_BUFFER_PERCENT) \
 	  $(PNR_RUN) eco/eco.tcl > $(ECO_OUTPUT)/logs/b0_eco.log 2>&1
 	@cat $(ECO_OUTPUT)/reports/b0_eco.txt
 

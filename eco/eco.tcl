@@ -57,15 +57,23 @@ remove_fillers
 global_route -start_incremental
 
 # A0 cells keep their size and place, so that the clock tree, the
-# memories and the placement stay as signed off
+# memories and the placement stay as signed off. The tree cells that
+# were dont_touch in A0 stay so in B0.
+set tree_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend tree_cells $inst
+  }
+}
 set kept [get_cells *]
 set_dont_touch $kept
 
-# Scan enable leaves
-# A leaf of the scan enable tree drives 16 loads over up to 40 um, and
-# repair_design's estimate of such a net misses what the extraction
-# shows. A leaf buffer whose net breaks the limit less the margin on
-# the sign-off's extraction takes the smallest larger drive that meets it.
+# Scan enable tree
+# A leaf of the scan enable tree drives 16 loads over up to 40 um, and a
+# branch feeds up to 26 leaves once the clock-tree stage has split the
+# stretched ones. repair_design's estimate of such nets misses what the
+# extraction shows. A driver whose net breaks the limit less the margin on the
+# sign-off's extraction takes the smallest larger drive that meets it.
 set slew_limit [expr {$env(ECO_SLEW_LIMIT) * (1.0 - $env(ECO_SLEW_MARGIN) / 100.0)}]
 
 proc net_slew {driver} {
@@ -75,16 +83,114 @@ proc net_slew {driver} {
   }
   return $worst
 }
-foreach output [get_pins scan_enable_*/Y] {
-  set driver [get_full_name [get_cells -of_objects $output]]
+
+proc tree_level {driver} {
+  regexp {^scan_enable_(\d+)_} $driver -> level
+  return $level
+}
+
+proc nearest_to_centre {group} {
+  set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group])}]
+  set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group])}]
+  lrange [lindex [lsort -real -index 0 [lmap item $group {
+    list [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}] [lindex $item 1] [lindex $item 2]
+  }]] 0] 1 2
+}
+
+# A driver that misses at the largest drive is copied onto its own
+# input, and the copy takes the half of the loads away from the driver,
+# split across the wider side of their spread and placed at the load
+# nearest their centre. Loads and tree cells are dont_touch, so the
+# flag is lifted only while a pin changes net.
+proc copy_driver {driver name} {
+  set block [ord::get_db_block]
+  set inst  [$block findInst $driver]
+  set net   [[$inst findITerm Y] getNet]
+  set feed  [[$inst findITerm A] getNet]
+  set loads {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    lassign [$term getAvgXY] found x y
+    if {!$found} {
+      set box [[$term getInst] getBBox]
+      set x [$box xCenter]
+      set y [$box yCenter]
+    }
+    lappend loads [list $term $x $y]
+  }
+  set xs [lmap item $loads {lindex $item 1}]
+  set ys [lmap item $loads {lindex $item 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set split  [expr {[llength $sorted] / 2}]
+  set low    [lrange $sorted 0 [expr {$split - 1}]]
+  set high   [lrange $sorted $split end]
+  set box    [$inst getBBox]
+  set middle [lindex [lindex $sorted $split] $axis]
+  set own    [expr {$axis == 1 ? [$box xCenter] : [$box yCenter]}]
+  set moved  [expr {$own < $middle ? $high : $low}]
+
+  set copy     [odb::dbInst_create $block [$inst getMaster] $name]
+  set copy_net [odb::dbNet_create $block ${name}_y]
+  $net setDoNotTouch 0
+  foreach item $moved {
+    set term [lindex $item 0]
+    set load [$term getInst]
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $term disconnect
+    $term connect $copy_net
+    $load setDoNotTouch $kept
+  }
+  $net setDoNotTouch 1
+  set fed [$feed isDoNotTouch]
+  $feed setDoNotTouch 0
+  [$copy findITerm Y] connect $copy_net
+  [$copy findITerm A] connect $feed
+  $feed setDoNotTouch $fed
+  $copy setLocation {*}[nearest_to_centre $moved]
+  $copy setPlacementStatus PLACED
+  $copy setDoNotTouch 1
+  $copy_net setDoNotTouch 1
+  return [llength $moved]
+}
+
+# Leaves go first, so that a branch sees the copies on its net; a net
+# that a copy changed is timed on the estimate of its new wires
+set drivers [lmap output [get_pins scan_enable_*/Y] { get_full_name [get_cells -of_objects $output] }]
+set drivers [lsort -command {apply {{a b} { expr {[tree_level $a] - [tree_level $b]} }}} $drivers]
+set largest [lindex $env(ECO_ENABLE_SIZES) end]
+set copies  0
+foreach driver $drivers {
   set before [net_slew $driver]
   if {$before <= $slew_limit} continue
-  unset_dont_touch [get_cells $driver]
-  foreach size $env(ECO_ENABLE_SIZES) {
-    replace_cell [get_cells $driver] [get_lib_cells */$size]
-    if {[net_slew $driver] <= $slew_limit} break
+  set start_size [get_property [get_cells $driver] ref_name]
+  set sizes [lrange $env(ECO_ENABLE_SIZES) [expr {[lsearch -exact $env(ECO_ENABLE_SIZES) $start_size] + 1}] end]
+  set size $start_size
+  if {[llength $sizes] > 0} {
+    unset_dont_touch [get_cells $driver]
+    foreach size $sizes {
+      replace_cell [get_cells $driver] [get_lib_cells */$size]
+      if {[net_slew $driver] <= $slew_limit} break
+    }
+    set_dont_touch [get_cells $driver]
   }
-  puts $out [format "scan enable leaf %-22s %6.1f ps, as %-20s %6.1f ps" $driver $before $size [net_slew $driver]]
+  puts $out [format "scan enable %-26s %-20s %6.1f ps, as %-20s %6.1f ps" $driver $start_size $before $size [net_slew $driver]]
+
+  set pending [list $driver]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending part]
+    if {[net_slew $part] <= $slew_limit} continue
+    if {[incr copies] > $env(ECO_ENABLE_COPIES)} {
+      error "eco: more than $env(ECO_ENABLE_COPIES) copies of scan enable drivers needed"
+    }
+    set name ${driver}_copy_[incr part_count($driver)]
+    set moved [copy_driver $part $name]
+    puts $out [format "  copy %-31s %2d loads, %-26s %6.1f ps, copy %6.1f ps" \
+      $name $moved $part [net_slew $part] [net_slew $name]]
+    lappend pending $part $name
+  }
 }
 puts $out ""
 
@@ -97,6 +203,9 @@ repair_timing -hold -hold_margin $env(ECO_HOLD_MARGIN) -max_buffer_percent $env(
   -skip_cell_moves -skip_placing_again
 
 unset_dont_touch $kept
+foreach inst $tree_cells {
+  $inst setDoNotTouch 1
+}
 
 # ==================================================================
 # Placement of the new cells

@@ -1,10 +1,10 @@
 ..
    ------------------------------------------------------------------
-   b0_eco.rst    B0 hold and transition ECO on run R10
+   b0_eco.rst    B0 hold and transition ECO on run R11
    ------------------------------------------------------------------
 
 ==================================
-B0 ECO: hold and transition on R10
+B0 ECO: hold and transition on R11
 ==================================
 
 1 Stepping
@@ -55,7 +55,7 @@ between ``clk`` and ``ctl_clk``, with the 15 ps of the integration on top,
 as in A0) and the design's transition limit to 120 ps. The sign-off
 configuration is ``signoff/rxe_b0.toml``. It holds B0's hold uncertainty
 by named clock entries, lists the frozen views against A0's routed DEF,
-and excepts only the fill and the scan enable leaf buffers from the frozen
+and excepts only the fill and the scan enable tree buffers from the frozen
 placement.
 
 2 The ECO
@@ -63,109 +63,171 @@ placement.
 
 ``make eco`` runs ``eco/eco.tcl`` on A0's routed database
 (``ECO_INPUT``, by default the build folder) with the sign-off's
-extraction of A0 (``ECO_SPEF_DIR``, one SPEF for each corner) and writes
-B0 into ``ECO_INPUT/b0`` under A0's file names, GDS included. The script
-reads the SPEF of each corner, takes out the fill, opens an incremental
-global route and marks every A0 cell dont_touch. Scan enable leaf buffers
-whose net exceeds 108 ps (120 ps less a 10% margin) on the sign-off's
-extraction are resized to the smallest of ``BUFx6f``, ``BUFx8``,
-``BUFx10`` and ``BUFx12f`` that meets it, because the repair's own
-estimate of these 16-load nets saw no miss there. ``repair_design`` then
-buffers the remaining data nets, and ``repair_timing -hold`` repairs hold
-to 8 ps past the SDC's 10 ps. Cells that the repair moved are put back
-at their A0 places. Every unchanged cell is locked while the new and
-resized cells are legalized. Nets whose pins, cells or wires changed lose
-their wires, and the incremental global route and a detailed route wire
-them again. The rows are filled, and the DEF, netlist, database and SPEF
-are written as in A0's finish.
+extraction of A0 (``ECO_SPEF_DIR``, one SPEF for each corner, by default
+the folder that ``make signoff`` gives A0's sign-off) and writes B0 into
+``ECO_OUTPUT``, by default ``ECO_INPUT/b0``, under A0's file names, GDS
+included. The script reads the SPEF of each corner, takes out the fill,
+opens an incremental global route and marks every A0 cell dont_touch.
+The scan enable tree is mended first, then ``repair_design`` buffers the
+remaining data nets, and ``repair_timing -hold`` repairs hold to 8 ps
+past the SDC's 10 ps. Cells that the repair moved are put back at their
+A0 places. Every unchanged cell is locked while the new and resized
+cells are legalized. Nets whose pins, cells or wires changed lose their
+wires, and the incremental global route and a detailed route wire them
+again. The rows are filled, and the DEF, netlist, database and SPEF are
+written as in A0's finish. The tree cells that were dont_touch in A0 are
+dont_touch again in the B0 database.
 
-The hold margin of 8 ps covers a difference between the flow's session
-and the sign-off command. The flow holds both corners in one session
-when the SDC's input budgets pick their reference register, while
-sign-off times the fast corner alone. On R10 the two picked different
-registers for ``rx_tkeep[26]``, whose clock arrivals at the fast corner
-are 188.6 ps and 182.4 ps, so an input path read 6 ps better in the flow
-than at sign-off.
+2.1 Scan enable tree
+--------------------
 
-The whole ECO, GDS included, took 5 to 11 minutes at ``THREADS`` = 4 on a
-loaded machine. The detailed route ended with no violation, and the
-router never stopped on a pin without an access point, so the DRT-1231
-retry in the script went unused.
+In R11 the clock-tree stage splits the scan enable leaves that the tree
+builder stretched (51 leaves, 175 more leaf buffers), and each new leaf
+buffer is fed from the level-1 branch net of the leaf it came from. Some
+branch nets therefore drive up to 26 leaf buffers instead of 4, spread
+over a wider area. On the sign-off's extraction of R11 three such nets
+read 113.9 to 149.9 ps with their ``BUFx12f`` drivers, which is already
+the largest size that the ECO may use. Resizing alone left 11 leaf
+inputs over the 120 ps limit on the B0 extraction of the first ECO of
+R11, as shown below.
+
+.. code-block:: text
+
+   scan enable leaf scan_enable_1_342       149.9 ps, as BUFx12f_ASAP7_75t_R   149.9 ps
+   B0, extracted
+     pins over the transition limit     scan_enable 11 data 0
+
+The ECO now takes every scan enable driver, leaves first and then level
+by level toward the root, so that a branch is judged with the copies
+that its leaves put on it. A driver whose net exceeds 108 ps (120 ps
+less a 10% margin) on the sign-off's extraction is resized to the
+smallest larger drive of ``BUFx6f``, ``BUFx8``, ``BUFx10`` and
+``BUFx12f`` that meets it. Where the largest size still misses, the
+driver is copied. The copy is the same cell on the same input net, it
+takes the half of the loads on the far side from the driver, split
+across the wider side of their spread, and it is placed at the load
+nearest the centre of its half and kept dont_touch like the rest of the
+tree. A net that a copy changed has no sign-off extraction, so the
+driver and its copy are judged again on the estimate of their new wires
+and copied again until both meet 108 ps. ``ECO_ENABLE_COPIES`` (64)
+bounds the copies, and the ECO stops with an error above it.
+
+The ECO, GDS included, took 4 minutes 19 seconds at ``THREADS`` = 4. The
+detailed route ended with no violation, and the router did not stop on
+a pin without an access point.
 
 3 Results
 =========
 
-Hold ends under 0 ps at the fast corner are listed below by class, with
-10 ps of uncertainty. An input is a path from a data port, a scan path
-ends on a scan input or starts at ``scan_in``, and the rest run between
-registers or into memories. The A0 sign-off figures are R10's sign-off
-slacks (5 ps uncertainty) less 5 ps. The flow's figures are the ECO's own
-report, on the sign-off's parasitics before and on a fresh extraction
-after.
+The figures of this section come from the ECO of R11 at
+``/work/main/build/rxe`` with the sign-off's parasitics of R11, written
+to a build folder of its own. Hold ends under 0 ps and under the 8 ps
+margin at the fast corner are listed below by class, with 10 ps of
+uncertainty. An input is a path from a data port, a scan path ends on a
+scan input or starts at ``scan_in``, and the rest run between registers
+or into memories. The figures are the ECO's own report, on the
+sign-off's parasitics before and on a fresh extraction after.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 12 12 15 15
+   :widths: 34 14 14 14 12 12
 
-   * - Hold ends under 0 ps, FF
+   * - Hold ends at the fast corner
      - Input
      - Scan
      - Register, memory
      - Worst (ps)
-     - Under 8 ps
-   * - A0, sign-off, func and shift each
-     - 113
-     - 44
-     - 0
-     - -7.19
-     - not read
-   * - A0, flow session
-     - 10
-     - 37
-     - 0
-     - -2.5
-     - 1,577
-   * - B0, flow session
+     - Setup (ps)
+   * - A0, under 0 ps
      - 0
      - 0
      - 0
-     - +8.3
+     - +1.7
+     - +24.2
+   * - A0, under 8 ps
+     - 24
+     - 458
+     - 1
+     - 
+     - 
+   * - B0, under 0 ps
      - 0
-   * - B0, sign-off, func and shift each
+     - 0
+     - 0
+     - +9.5
+     - +16.7
+   * - B0, under 8 ps
      - 0
      - 0
      - 0
-     - +1.74
-     - not read
+     - 
+     - 
 
-Pins over the 120 ps transition limit are listed below by net class, from
-the flow's report at the worst corner. A0 passed the 160 ps limit of its
-own sign-off with a worst pin of 154.1 ps.
+Pins over the 120 ps transition limit are listed below by net class,
+from the same report at the worst corner.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Pins over 120 ps
-     - Scan enable leaves
+     - Scan enable
      - Other data nets
      - Worst (ps)
-   * - A0, flow session, sign-off parasitics
-     - 121
-     - 20
-     - 153.8
-   * - B0, flow session, extracted
+   * - A0, sign-off parasitics
+     - 11
+     - 5
+     - 149.9
+   * - B0, first ECO of R11, resizing only
+     - 11
+     - 0
+     - 152.7
+   * - B0, extracted
      - 0
      - 0
-     - under 108
-   * - B0, sign-off, slow corner
-     - 0
-     - 0
-     - 107.8
+     - under 120
+
+The scan enable drivers that the ECO changed are listed below, with the
+worst pin of their net on the sign-off's extraction of A0 and on the
+B0 extraction. The worst scan enable net of B0 is the untouched leaf
+``scan_enable_0_921`` at 106.2 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 12 36
+
+   * - Driver
+     - Change
+     - A0 (ps)
+     - B0 (ps)
+   * - ``scan_enable_0_313``
+     - ``BUFx4f`` to ``BUFx6f``
+     - 117.6
+     - 85.8
+   * - ``scan_enable_1_316``
+     - one copy
+     - 113.9
+     - 79.8, copy 72.1
+   * - ``scan_enable_1_342``
+     - one copy
+     - 149.9
+     - 98.6, copy 71.2
+   * - ``scan_enable_1_350``
+     - three copies
+     - 139.2
+     - 15.2, copies 41.6, 12.2, 11.6
+   * - ``scan_enable_2_86``
+     - ``BUFx4`` to ``BUFx8``
+     - 78.4
+     - 81.6
+
+The level-2 driver ``scan_enable_2_86`` feeds ``scan_enable_1_350``, and
+the three copies on its net raised it from 78.4 ps to 157.5 ps on the
+estimate, so it was resized as well.
 
 The cells touched by the ECO and the bounds of the stepping are given
 below, from ``make eco_check`` (``scripts/check_eco.py``) on the two
-DEFs. A0 has 131,969 instances, fill and taps left out.
+DEFs. A0 has 133,550 instances, fill and taps left out.
 
 .. list-table::
    :header-rows: 1
@@ -175,96 +237,61 @@ DEFs. A0 has 131,969 instances, fill and taps left out.
      - B0
      - Bound
    * - Cells added
-     - 4,334 (3.28%): 4,314 hold buffers, 20 transition buffers
+     - 4,379 (3.28%): 4,364 hold buffers, 10 transition buffers, 5 scan enable copies
      - fewer than 4%
    * - Cells moved or resized
-     - 20 (0.02%): scan enable leaves, 18 as ``BUFx6f``, 2 as ``BUFx8``
+     - 2 (0.00%): ``scan_enable_0_313`` and ``scan_enable_2_86``
      - fewer than 3%
    * - Cells removed
      - 0
      - none
    * - Flops
-     - 28,646, none added
+     - 28,705, none added
      - none added
    * - Hold buffers of A0 and B0
-     - 10,192, 3.51% of standard-cell area
+     - 10,771, 3.70% of standard-cell area
      - under 7%
    * - SLVT share
-     - 12.59%
+     - 10.43%
      - at most 28%
    * - Nets routed again
-     - 8,602
+     - 8,756
      - 
    * - Router DRC markers
      - 0
      - none
-   * - Setup, slow corner, flow session
-     - +2.7 ps (A0 +2.6 ps)
-     - 0 ps or more
 
 ``make equiv_b0`` proved the B0 netlist equal to A0's, register by
-register from the first frame with scan shift included, in 12 s, and
-``make equiv_b0_bad`` found its copy with ``cpl_data[63]`` driven high
-not equivalent. ``make eco_bad`` fails the planted B0 of
-``tests/cases/eco_b0_bad.def`` on its added flop, its cells added and
-resized and its hold-buffer area.
+register with scan shift included, in 13 s. ``make eco_bad`` fails the
+planted B0 of ``tests/cases/eco_b0_bad.def`` on its added flop, its
+cells added and resized and its hold-buffer area.
 
 4 Sign-off
 ==========
 
-The sign-off command's slack and electrical checks were run on B0 with
-``signoff/rxe_b0.toml``, whose files were the B0 DEF and GDS of this run
-(``--only slack,electrical``, out folder ``eco_x``). Both pass, and the
-figures are given below. The script's last change routed again 97 nets
-that the repair had left without wire, with the same cells, places and
-netlist. A second run on the outputs of the script as committed
-(``eco_x2``, with frozen and sdc added) read the same slacks as ``eco_x``
-in five of its six timing sessions, and was then ended by the machine's
-out-of-memory killer before any check gave its verdict, with shift mode
-at the fast corner and the frozen check's netlist of A0 unfinished.
+The sign-off command was not run on the B0 of R11. ``make signoff``
+(``scripts/signoff_all.sh``) writes A0's sign-off to
+``build/signoff/rxe``, whose parasitics the ECO reads by default, then
+runs ``make eco``, ``make eco_check``, ``make equiv_b0`` and the sign-off
+of ``signoff/rxe_b0.toml`` into ``build/signoff/rxe_b0``.
 
-.. code-block:: text
-
-   PASS  electrical   13 of 13 items passed, 1706 s
-   PASS  slack        36 of 36 items passed, 1712 s
-   figures: period_ns=0.7407 setup_slack_ns=0.007423 hold_slack_ns=0.001741
-
-The sign-off figures of B0 are listed below, the same in both modes.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Item
-     - B0, sign-off
-   * - Setup, slow corner
-     - +7.42 ps
-   * - Hold, fast corner
-     - +1.74 ps, ``rx_tdata[248]`` to ``u_ingress.entry[334]`` D
-   * - Hold, typical and slow corners
-     - +9.22 ps and +16.63 ps
-   * - Transition, slow corner
-     - 107.8 ps at ``u_ingress.window_low[373]`` D, no pin over 120 ps
-   * - Transition, fast corner
-     - 80.3 ps, no pin over 120 ps
-   * - Capacitance, port buffers
-     - no pin over its limit, every port buffered
-
-The worst hold end at sign-off is an input path with 1.74 ps left, where
-the flow read +8.3 ps. The 8 ps margin is therefore all but spent on the
-input budgets' reference register, and a smaller margin would leave
-input paths failing at sign-off.
+On R10, where the tree had no split leaves and resizing was enough, the
+slack and electrical checks passed on B0 with a setup slack of +7.42 ps,
+a fast-corner hold slack of +1.74 ps on the input path from
+``rx_tdata[248]``, and a worst transition of 107.8 ps at the slow corner.
+That hold end read +8.3 ps in the flow, so the 8 ps margin was all but
+spent on the input budgets' reference register.
 
 5 Not checked
 =============
 
-The whole sign-off command was not run on B0. Its frozen check did not
-finish (run ``eco_x2`` above), and a run of the sdc check alone
-(``eco_sdc``) had not ended when this record was written, so the B0 SDC
-and the named clock entries of ``signoff/rxe_b0.toml`` are checked only
-by ``signoff validate`` and by the uncertainties that the timing sessions
-read back (10 ps hold on both clocks, 25 ps between them). The open items
-of ``signoff/pending`` stand under the key ``rxe``, which does not cover
-``rxe_b0``, so a whole B0 run would show A0's open ir and drc items as
-new failures. No bench, gate-level simulation or scan shift was run on
-the B0 netlist, which rests on its equivalence with A0's.
+The sign-off command's checks were not run on the B0 of R11, so its
+slack, transition and frozen figures are open. The copies are judged
+before routing on the estimate of their changed wires, which read
+``scan_enable_1_350`` at 125.1 ps after its first copy where the B0
+extraction later read its whole branch under 42 ps, so that net took
+two more copies than it needed. The open items of ``signoff/pending``
+stand under the key ``rxe``, which does not cover ``rxe_b0``, so a whole
+B0 run shows A0's open items as new failures. No bench, gate-level
+simulation or scan shift was run on the B0 netlist, which rests on its
+equivalence with A0's.

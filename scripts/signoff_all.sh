@@ -5,7 +5,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=${SIGNOFF_OUT:-build/signoff/full}
+out=${SIGNOFF_OUT:-build/signoff/rxe}
 jobs=${SIGNOFF_JOBS:-2}
 logs=build/signoff_all
 mkdir -p "$logs"
@@ -33,8 +33,15 @@ step() {
 # memory views generated afresh
 step flow make place route mem_views
 
-# The sign-off command in both modes at every corner
+# The sign-off command in both modes at every corner. Its default
+# folder is the Makefile's ECO_SPEF_DIR less parasitics/.
 step signoff signoff run signoff/rxe.toml -j "$jobs" --record --out "$out"
+
+# B0 stepping on this A0 and its own sign-off
+step eco make eco ECO_SPEF_DIR="$out/parasitics"
+step eco_check make eco_check ECO_SPEF_DIR="$out/parasitics"
+step equiv_b0 make equiv_b0 ECO_SPEF_DIR="$out/parasitics"
+step signoff_b0 signoff run signoff/rxe_b0.toml -j "$jobs" --record --out build/signoff/rxe_b0
 
 # Own checks
 step own_checks_bad_inputs make check_scripts
