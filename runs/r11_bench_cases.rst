@@ -3,9 +3,9 @@
    r11_bench_cases.rst    directed testbench cases on the frozen RTL
    ------------------------------------------------------------------
 
-=======================================
-R11: directed testbench cases, R10 RTL
-=======================================
+=============================
+R11: directed testbench cases
+=============================
 
 1 Buffer walk into an all-ones buffer
 =====================================

@@ -3,9 +3,9 @@
    r11_cell_growth.rst    cells that layout adds, by cause
    ------------------------------------------------------------------
 
-==========================
-R11: cells added by layout
-==========================
+===========================
+R11c: cells added by layout
+===========================
 
 R10 synthesized 101,772 cells, placed 124,599 and routed 131,922. The cells
 that layout added were counted from R10's DEF of every stage, by the stage
@@ -13,7 +13,7 @@ that added them, by the name prefix that tells which step made them, by unit
 and by the net that they serve. A buffer or inverter driven by another added
 one was followed back to the synthesized cell or port at the root of its
 tree, and that root's net is the net it serves. The fix that came out of it
-was tried through routing as R11 and was not taken into the flow.
+was tried through routing as R11c and was not taken into the flow.
 
 1. Unit counts
 ==============
@@ -30,7 +30,7 @@ the next.
 
 The table gives the units' cells at synthesis, in R10's placed report as
 published, and by the corrected report for R10 placed and routed and for the
-R11 trial placed.
+R11c trial placed.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ R11 trial placed.
      - R10 placed, old report
      - R10 placed
      - R10 routed
-     - R11 placed
+     - R11c placed
    * - u_ingress
      - 8,033
      - 9,999
@@ -334,7 +334,7 @@ at seed 1 gave R10's placement and global routes exactly.
      - 9.8%
      - not run
      - not run
-   * - R11: repair not kept, density 0.60
+   * - R11c: repair not kept, density 0.60
      - 1
      - 120,800
      - +24.3
@@ -353,7 +353,7 @@ against 1.3 in R10 and ended clean, and the run was then stopped by the
 machine running out of memory while other jobs ran. Keeping the second pass
 only saves 761 cells and was not taken further.
 
-R11, at density 0.60, was routed and finished. The table compares its
+R11c, at density 0.60, was routed and finished. The table compares its
 routed design with R10's.
 
 .. list-table::
@@ -361,7 +361,7 @@ routed design with R10's.
 
    * - Figure
      - R10
-     - R11
+     - R11c
    * - routed cells
      - 131,922
      - 129,025
@@ -387,7 +387,7 @@ routed design with R10's.
      - 0
      - 124
 
-The slew violations rule R11 out. Of the 124, 112 are scan enable pins in
+The slew violations rule R11c out. Of the 124, 112 are scan enable pins in
 u_refill, u_commit and u_csr, up to 282 ps against the 160 ps limit, from the
 routed report::
 
@@ -412,7 +412,7 @@ and scan chain checks (16 chains, 2 lockup latches, 2,535 enable buffers).
 ==============
 
 The sign-off command and the early check of the placed design were not run
-on any trial, and R11 was placed at one seed only. Two seeds are few to
+on any trial, and R11c was placed at one seed only. Two seeds are few to
 judge a change of a few picoseconds. The scan_en tree (2,549 cells at 16
 loads a leaf) and the hold buffers after the clock tree (5,878) are the next
 largest shares and were left as they are. The output hold buffers come from

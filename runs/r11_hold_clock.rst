@@ -3,14 +3,14 @@
    r11_hold_clock.rst    fast-corner hold view and clock skew
    ------------------------------------------------------------------
 
-========================================
-R11: fast-corner hold and the clock tree
-========================================
+=========================================
+R11b: fast-corner hold and the clock tree
+=========================================
 
 1 Scope
 =======
 
-Run R11 is the frozen RTL and placement of R10, taken again from the clock
+Run R11b is the frozen RTL and placement of R10, taken again from the clock
 tree stage at ``THREADS`` = 4 (R10's placement was made at 8). It mends two
 open items of R10: hold at the fast corner, which the sign-off command read
 at -2.19 ps on 18 input paths while the flow's own report read +5.0 ps, and
@@ -197,7 +197,7 @@ router's extraction, and with both fixes. Slacks are in ps.
      - +0.72
      - +0.02
 
-The 20 worst hold ends of sign-off on R11 (func mode, FF) are compared
+The 20 worst hold ends of sign-off on R11b (func mode, FF) are compared
 below with the flow's reading of the same database, made as its finish
 stage makes it. Slacks are in ps.
 
@@ -339,7 +339,7 @@ were hung on ``clknet_leaf_52_clk`` 110 to 150 um away, which brought them
 to 353 to 355 ps at the slow corner against a mean of 315 ps, with 77 to
 80 ps of slew at their buffers. The same leaf driver also fed the 107
 ``u_csr.key_inverted`` registers, which came at 345 to 347 ps, so the
-registers alone spread over 61.7 ps. In R11 neither group is among the
+registers alone spread over 61.7 ps. In R11b neither group is among the
 latest sinks.
 
 3.2 Fix
@@ -368,8 +368,8 @@ clock pin of the clock.
    * - Clock, corner
      - R10 mean / min / max (ps)
      - R10 skew (ps)
-     - R11 mean / min / max (ps)
-     - R11 skew (ps)
+     - R11b mean / min / max (ps)
+     - R11b skew (ps)
    * - clk, slow
      - 315.3 / 285.4 / 354.8
      - 69.4
@@ -391,19 +391,19 @@ clock pin of the clock.
      - 260.5 / 257.6 / 263.6
      - 6.0
 
-R10's figures come from the router's extraction and R11's from OpenROAD's,
+R10's figures come from the router's extraction and R11b's from OpenROAD's,
 which reads the R10 clock tree about 4 ps slower at the slow corner. The
-latest sinks of R11 at the slow corner are ``u_refill.entry`` registers at
+latest sinks of R11b at the slow corner are ``u_refill.entry`` registers at
 335.2 ps, and the earliest ``u_wr_sched.skid1`` registers at 283.9 ps. At the
 clock tree stage, on estimated wires, clk skew was 48.8 ps slow and 37.8 ps
 fast, against 76.8 ps and 55.4 ps for R10's tree. The project's target check
-passes on R11 once the open item for the slow-corner skew is removed from
+passes on R11b once the open item for the slow-corner skew is removed from
 the list.
 
 4 Timing and hold buffers
 =========================
 
-The routed timing of R11 is given below, as the flow's finish stage and
+The routed timing of R11b is given below, as the flow's finish stage and
 the sign-off command read it.
 
 .. list-table::
@@ -435,16 +435,16 @@ the sign-off command read it.
      - +169.8
      - -2.19
 
-Every total negative slack of R11 is 0. The flow's worst setup path
+Every total negative slack of R11b is 0. The flow's worst setup path
 (``u_csr.csr_rdata[7]`` to ``scan_out[0]`` at the core period) exists only
 with scan_en free, which neither sign-off mode times; setup in func mode
 improved from +7.5 to +27.2 ps with the new tree. The sign-off command's
-slack check passes all 36 timing items of R11 at SS, FF and TT in both
+slack check passes all 36 timing items of R11b at SS, FF and TT in both
 modes, once the two open items for fast-corner hold are removed from the
 list, which it otherwise fails as stale.
 
 Hold repair names its buffers ``hold*``, and the summary now counts them.
-R11 has 5,887 of them in 468.5 um2, 2.08% of the 22,472 um2 of standard
+R11b has 5,887 of them in 468.5 um2, 2.08% of the 22,472 um2 of standard
 cells (R10 has 5,878 in 468.3 um2, also 2.08%). After detailed routing,
 with the reference picked again, 5 ends stood under the 5 ps margin on the
 router's extraction (worst +2.5 ps), and its repair mended them with 2
@@ -462,9 +462,9 @@ more hold buffers.
   without wires; detailed routing's repair makes up for it.
 - Detailed routing's repair still times on the router's extraction, which
   read hold up to 3 ps better than OpenROAD's on R10. The 5 ps margin
-  covered it on R11 (+4.46 ps at sign-off).
-- The whole sign-off command was not run on R11, only its slack check.
+  covered it on R11b (+4.46 ps at sign-off).
+- The whole sign-off command was not run on R11b, only its slack check.
   The clock tree, the routing and the repairs changed, so electrical,
   clocks, drc and the rest need a run.
-- R11's placement is R10's, made at ``THREADS`` = 8, while the stages from
+- R11b's placement is R10's, made at ``THREADS`` = 8, while the stages from
   the clock tree on ran at 4.

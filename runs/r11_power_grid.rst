@@ -1,13 +1,13 @@
 ..
    ------------------------------------------------------------------
-   r11_power_grid.rst    power grid and bump pads of R11
+   r11_power_grid.rst    power grid and bump pads of R11a
    ------------------------------------------------------------------
 
-=========================
-R11: power grid and bumps
-=========================
+==========================
+R11a: power grid and bumps
+==========================
 
-Run R11 is the frozen RTL of R10 with a new power grid: bump pads on the Pad
+Run R11a is the frozen RTL of R10 with a new power grid: bump pads on the Pad
 layer, a dense M8 and M9 mesh, and bumps on a 40 um pitch. Every stage from
 the floorplan on was rerun at ``THREADS`` = 4. The sign-off command was run
 on it for ir and drc only.
@@ -116,7 +116,7 @@ number that the deck reads.
 3 Results
 =========
 
-The flow routed R11 with no router DRC marker, and its timing is no worse
+The flow routed R11a with no router DRC marker, and its timing is no worse
 than R10's. The placement differs from R10's, since every stage reran, so
 the timing change is not the grid's.
 
@@ -125,7 +125,7 @@ the timing change is not the grid's.
 
    * - Figure
      - R10
-     - R11
+     - R11a
    * - Setup, slow corner, routed (ps)
      - +2.6
      - +18.9
@@ -184,7 +184,7 @@ blocks break it too, so sign-off does not judge it.
 4 Not checked
 =============
 
-The whole sign-off was not repeated on R11. Its slack, electrical, clocks,
+The whole sign-off was not repeated on R11a. Its slack, electrical, clocks,
 lvs and grid checks were not run, so the timing figures above are the
 flow's own.
 

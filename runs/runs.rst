@@ -118,6 +118,56 @@ A record of each run that decided something follows the table.
      - 0
      - 101,772 / 124,599
      - r9_r10_signoff.rst
+   * - R11a
+     - trial: R10 RTL, Pad-layer bumps and dense M8/M9 mesh, from the floorplan at ``THREADS`` = 4
+     - routed, GDS
+     - +18.9 (routed)
+     - 0
+     - +8.3
+     - not recorded
+     - 0
+     - 101,772 / not counted
+     - r11_power_grid.rst
+   * - R11b
+     - trial: R10 placement, memory clock buffers, hold view on sign-off's extraction, from the clock tree at ``THREADS`` = 4
+     - routed, GDS
+     - +6.2 (routed), +27.2 (sign-off)
+     - 0
+     - +4.5, +4.46 (sign-off)
+     - not recorded
+     - 0
+     - 101,772 / 124,599
+     - r11_hold_clock.rst
+   * - R11c
+     - trial: R10, placement repair not kept, density 0.60
+     - routed
+     - +16.6 (routed), +24.3 (placed)
+     - 0
+     - +6.6
+     - 191
+     - 0
+     - 101,772 / 120,800
+     - r11_cell_growth.rst
+   * - R11
+     - RTL with the data-walk fix (commit e19c8cb), R11a's grid, R11b's tree and hold view, stretched scan-enable leaves split, flow of commit 386f9db
+     - routed, GDS, whole sign-off
+     - +11.0 (routed), +32.2 (placed)
+     - 0
+     - +3.1
+     - 45
+     - 0
+     - 103,265 / 125,571
+     - r11_signoff.rst
+   * - R11d
+     - trial: R11 with the placement repair not kept and density 0.60
+     - routed, GDS
+     - +22.0 (routed)
+     - 0
+     - +4.4
+     - 354
+     - 0
+     - 103,265 / not counted (129,536 routed)
+     - r11_signoff.rst
    * - R10 B0
      - B0 ECO of R10 (``make eco``), 10 ps hold uncertainty, 120 ps data transition
      - routed, GDS
