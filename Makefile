@@ -228,7 +228,7 @@ STEPPINGS ?= a0 b0
 A0_BUILD  ?= $(BUILD)
 B0_BUILD  ?= $(BUILD)/b0
 A0_SDC    ?= $(SDC_FILE)
-B0_SDC    ?= $(SDC_FILE)
+B0_SDC    ?= constraints/rxe_b0.sdc
 
 handoff: $(foreach step,$(STEPPINGS),handoff_$(step))
 

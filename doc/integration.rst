@@ -11,9 +11,9 @@ Zavijava-RXE Integration Notes
 ========
 
 The tile ``rxe`` is a flat hard block in ASAP7 of 257.418 x 308.880 um. It
-has 2,187 signal pins on its edges and 60 supply bump pads on M9, and it
-contains 47 memory macros. The chip carries two tiles, one for each 400G
-port. The function, ports and registers are given in the Zavijava-RXE
+has 2,187 signal pins on its edges and 98 supply bump pads on the Pad layer,
+and it contains 47 memory macros. The chip carries two tiles, one for each
+400G port. The function, ports and registers are given in the Zavijava-RXE
 Specification and the Zavijava-RXE Interface Specification. This document
 gives what the chip needs to place, connect, time and power the tile.
 
@@ -53,9 +53,10 @@ own folder (section 11).
      - ``pin_order.csv``
      - routed DEF, by ``scripts/pin_table.py``
 
-Figures marked R10 come from the routed run R10 of the A0 stepping and from
-the sign-off checks that were run on it. No whole sign-off has passed on
-either stepping yet, so these figures stand until final ones replace them.
+Figures marked R11 come from the routed run R11 of the A0 stepping, and
+figures marked r11_full from the whole sign-off run of that name on it. The
+views and model figures of both steppings come from ``make handoff`` on R11.
+The B0 stepping is ``make eco`` on R11 (section 9).
 
 2 Clocks
 ========
@@ -63,9 +64,9 @@ either stepping yet, so these figures stand until final ones replace them.
 2.1 Pins
 --------
 
-The tile has two clock pins, and both enter on the south edge within 9 um
-of the southwest corner. ``ctl_clk`` is the chip clock unit's divide-by-two
-of ``clk``, so neither clock is asynchronous to the other. The clocks are
+The tile has two clock pins, and both enter on the south edge within 12 um
+of the southwest corner (R11). ``ctl_clk`` is the chip clock unit's
+divide-by-two of ``clk``, so neither clock is asynchronous to the other. The clocks are
 listed below.
 
 .. list-table::
@@ -121,10 +122,11 @@ resulting uncertainties are shown below.
 -------------
 
 The insertion delay of each clock from its pin to the registers and memory
-clock pins is shown below for each corner (R10). ``ctl_clk`` is padded to
-match the DMA engine's insertion of 450 ps at the slow corner, within
-30 ps. The DMA engine's fast-corner insertion is not given to the tile, so
-the chip must compare it with the 260.3 ps below. The two trees are built
+clock pins is shown below for each corner (R11, routed design with
+extracted wires). ``ctl_clk`` is padded to match the DMA engine's insertion
+of 450 ps at the slow corner, within 30 ps. The DMA engine's fast-corner
+insertion is not given to the tile, so the chip must compare it with the
+259.4 ps below. The two trees are built
 to different targets, and the tile's timing includes the difference.
 
 .. list-table::
@@ -140,39 +142,40 @@ to different targets, and the tile's timing includes the difference.
      - Against target
    * - ``clk``
      - slow
-     - 315.3
-     - 285.4
-     - 354.8
-     - 69.4
-     - at most 380 ps met, 60 ps skew missed
+     - 334.3
+     - 315.1
+     - 369.7
+     - 54.6
+     - at most 380 ps met, 60 ps skew met
    * - ``clk``
      - fast
-     - 194.4
-     - 175.2
-     - 226.3
-     - 51.1
+     - 211.9
+     - 198.5
+     - 237.6
+     - 39.2
      - 60 ps skew met
    * - ``ctl_clk``
      - slow
-     - 446.2
-     - 444.5
-     - 448.9
-     - 4.4
+     - 444.8
+     - 441.7
+     - 447.6
+     - 5.9
      - 450 ps within 30 ps met
    * - ``ctl_clk``
      - fast
-     - 260.3
-     - 258.4
-     - 263.6
-     - 5.2
-     - no target
+     - 259.4
+     - 257.8
+     - 262.1
+     - 4.3
+     - 60 ps skew met
 
-``clk`` has 28,559 register sinks and 47 memory clock pins, and ``ctl_clk``
-has 133 register sinks (R10). The timing models carry these insertions as
-their clock tree paths, so a port's setup and hold in a model are counted
-at the tile's pin. An input of the AXI4-Lite slave, for example, must be
-held for about 340 ps after the ``ctl_clk`` edge at the pin at the slow
-corner (A0 model, R10).
+``clk`` has 28,571 register sinks and 47 memory clock pins, and ``ctl_clk``
+has 133 register sinks (R11). Each memory clock pin is driven by a buffer of
+its own beside the pin. The timing models carry these insertions as their
+clock tree paths, so a port's setup and hold in a model are counted at the
+tile's pin. An input of the AXI4-Lite slave, for example, must be held for
+up to 392 ps after the ``ctl_clk`` edge at the pin at the slow corner and
+up to 241 ps at the fast corner (A0 models, R11).
 
 3 Resets
 ========
@@ -244,7 +247,7 @@ new buffers.
 The pins of each interface share one edge. Signals use M1 to M7. Pins stand
 on M4 and M6 on the west and east edges and on M5 on the north and south
 edges. The groups are shown below, with their span along the edge counted
-from its south or west end (R10).
+from its south or west end (R11).
 
 .. list-table::
    :header-rows: 1
@@ -260,43 +263,43 @@ from its south or west end (R10).
      - 600
      - west
      - M4, M6
-     - 60.012 to 98.700
-     - 345 / 255
+     - 60.012 to 103.056
+     - 340 / 260
    * - ``csr_`` AXI4-Lite
      - 114
      - west
      - M4, M6
      - 2.192 to 59.920
-     - 67 / 47
+     - 63 / 51
    * - ``wr1_`` write port 1
      - 620
      - east
      - M4, M6
-     - 38.928 to 103.596
-     - 362 / 258
+     - 40.720 to 103.596
+     - 358 / 262
    * - ``wr0_`` write port 0
      - 620
      - east
      - M4, M6
-     - 103.692 to 169.360
-     - 360 / 260
+     - 103.692 to 167.568
+     - 357 / 263
    * - ``rfl_`` refill
      - 130
      - north
      - M5
-     - 204.972 to 219.852
+     - 204.972 to 222.732
      -
    * - ``cpl_`` completion
      - 66
      - north
      - M5
-     - 214.380 to 226.956
+     - 205.068 to 225.612
      -
    * - clocks and resets
      - 4
      - south
      - M5
-     - 6.540 to 17.100
+     - 3.948 to 17.100
      -
    * - ``scan_``
      - 33
@@ -322,7 +325,8 @@ Counted from the clock edge at the tile's clock pin, the outside share is
 therefore the budget plus the tile's mean insertion (section 2.3).
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output is loaded
 with 5 fF. The budgets and the worst slack of each group are shown below
-(R10, ``func`` mode, both corners timed together as in the flow).
+(R11, A0, ``func`` mode, both corners timed together as in the flow, from
+the port report that ``make handoff`` writes beside the mode constraints).
 
 .. list-table::
    :header-rows: 1
@@ -337,62 +341,64 @@ with 5 fF. The budgets and the worst slack of each group are shown below
    * - ``rx_`` inputs
      - ``clk``
      - 300
-     - 65.7
-     - -1.4
-     - 16.1
+     - 52.8
+     - 5.5
+     - 24.3
    * - ``rx_tready``
      - ``clk``
      - 300
-     - 194.3
-     - 66.4
-     - 134.9
+     - 172.0
+     - 65.6
+     - 139.3
    * - ``wr0_ready``, ``wr1_ready``
      - ``clk``
      - 330
-     - 85.6
-     - 17.6
-     - 41.3
+     - 73.7
+     - 16.4
+     - 41.6
    * - ``wr0_``, ``wr1_`` outputs
      - ``clk``
      - 370
-     - 55.3
-     - 41.3
-     - 109.0
+     - 100.8
+     - 38.6
+     - 92.4
    * - ``rfl_`` inputs and ``cpl_ready``
      - ``clk``
      - 400
-     - 46.0
-     - 14.2
-     - 38.7
+     - 40.7
+     - 9.3
+     - 29.8
    * - ``rfl_ready`` and ``cpl_`` outputs
      - ``clk``
      - 400
-     - 101.6
-     - 39.8
-     - 77.8
+     - 79.5
+     - 40.6
+     - 90.4
    * - ``csr_`` inputs
      - ``ctl_clk``
      - 670
-     - 107.0
-     - 13.7
-     - 41.2
+     - 127.5
+     - 11.6
+     - 46.1
    * - ``csr_`` outputs
      - ``ctl_clk``
      - 670
-     - 571.5
-     - 53.0
-     - 119.7
+     - 555.0
+     - 54.3
+     - 122.7
    * - ``scan_en``, ``scan_in``
      - ``clk``
      - 370.4 (50%)
-     - 143.0
-     - -0.8
-     - 25.9
+     - 117.8
+     - 5.8
+     - 46.1
 
 In ``shift`` every port gets 30% of the 10 ns period outside the tile, and
-every group has over 6 ns of setup slack. The sign-off, which times one
-corner at a time, reads the worst hold miss as -2.19 ps on ``rx_tkeep``,
-with 18 ends missing in all. The hold misses are left to B0 (section 10).
+every group has over 6.3 ns of setup slack. The sign-off, which times one
+corner at a time, reads the worst hold slack in both modes as +3.1 ps at
+the fast corner, from ``rx_tdata[144]`` to the ingress registers
+(r11_full), the same end and slack as the flow. Its slack and electrical
+checks pass in both modes at every corner.
 
 5 Power
 =======
@@ -400,39 +406,44 @@ with 18 ends missing in all. The hold misses are left to B0 (section 10).
 5.1 Bump map
 ------------
 
-The supplies are ``VDD`` and ``VSS``. Each rail lands on 30 bump pads of
-16 x 16 um on M9, on a 50 um pitch, and the two rails' arrays are offset by
-25 um in both directions. The pad centres are shown below, measured from the
-die's southwest corner.
+The supplies are ``VDD`` and ``VSS``. Each rail's bumps stand on a 40 um
+square pitch, and the ``VSS`` array is offset from the ``VDD`` array by
+20 um in x and in y. Every bump lands on a pad of 16 x 16 um on the Pad
+layer, which stands through V9 arrays on the three 1.6 um M9 straps of its
+rail that run under it. The pad centres are shown below, measured from the
+die's southwest corner (R11).
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 10 39 39
+   :widths: 10 12 39 39
 
    * - Rail
      - Pads
      - x of the columns (um)
      - y of the rows (um)
    * - ``VDD``
-     - 30
-     - 14.66, 64.66, 114.66, 164.66, 214.66
-     - 14.66, 64.66, 114.66, 164.66, 214.66, 264.66
+     - 56, 7 x 8
+     - 8.709, 48.709, 88.709, 128.709, 168.709, 208.709, 248.709
+     - 14.440, 54.440, 94.440, 134.440, 174.440, 214.440, 254.440,
+       294.440
    * - ``VSS``
-     - 30
-     - 39.66, 89.66, 139.66, 189.66, 239.66
-     - 39.66, 89.66, 139.66, 189.66, 239.66, 289.66
+     - 42, 6 x 7
+     - 28.709, 68.709, 108.709, 148.709, 188.709, 228.709
+     - 34.440, 74.440, 114.440, 154.440, 194.440, 234.440, 274.440
 
-The pads are the ``VDD`` and ``VSS`` pins of the abstract. M8 and M9 carry
-no signals.
+The pads are the ``VDD`` and ``VSS`` pins of the abstract, on the Pad layer.
+M8 and M9 carry no signals. They hold a mesh of 1.6 um straps, seven of
+each rail in every 40 um, which spreads the current of each bump over the
+core.
 
 5.2 Supply current
 ------------------
 
-The supply current of each rail is shown below (R10). It comes from the
-sign-off power analysis at the typical corner (0.7 V), with the activity of
-the testbench's workload run and with each memory's allowance for IR drop
-added (section 5.4). The current of each bump is that of the M8 to M9 vias
-nearest its pad.
+The supply current of each rail is shown below (r11_full). It comes from
+the sign-off power analysis at the typical corner (0.7 V), with the activity
+of the testbench's workload run and with each memory's allowance for IR drop
+added (section 5.4). The current of each bump is the sum over the V9 cuts
+under its pad, from the current map of the sign-off's IR analysis.
 
 .. list-table::
    :header-rows: 1
@@ -445,22 +456,24 @@ nearest its pad.
      - Mean bump (mA)
      - Most bump (mA)
    * - ``VDD``
-     - 160.3
-     - 229.0
-     - 4.19
-     - 7.63
-     - 12.31
+     - 160.4
+     - 229.1
+     - 0.38
+     - 4.09
+     - 7.17
    * - ``VSS``
-     - 160.3
-     - 229.0
-     - 2.73
-     - 7.63
-     - 13.02
+     - 160.4
+     - 229.1
+     - 2.82
+     - 5.46
+     - 10.97
 
-Without the memory allowances the workload draws 99.7 mW, or 142 mA a rail.
+Without the memory allowances the workload draws 99.8 mW, or 143 mA a rail.
 The specification's estimate was about 115 mW and 183 mA a rail. The most
-loaded bumps are the ``VDD`` bump at (164.66, 264.66) in the north row and
-the ``VSS`` bump at (89.66, 39.66) in the south row.
+loaded bumps are the ``VDD`` bump at (168.709, 254.440) and the ``VSS`` bump
+at (188.709, 274.440), both below the north edge. The ``VDD`` bump at the
+northeast corner (248.709, 294.440) carries the least current, because the
+mesh feeds its surroundings from the bumps further in.
 
 5.3 IR drop
 -----------
@@ -468,8 +481,8 @@ the ``VSS`` bump at (89.66, 39.66) in the south row.
 The tile is one level, so the whole static drop limit of 3% of the supply
 on each rail belongs to it, counted from its bump pads. The drop in the
 package and in the chip's supply above the pads is not part of this limit.
-The measured drop is shown below (R10, at 0.7 V, each pad fed at nine
-points).
+The measured drop is shown below (r11_full, at 0.7 V, each pad fed at nine
+points on the Pad layer).
 
 .. list-table::
    :header-rows: 1
@@ -480,21 +493,24 @@ points).
      - Drop (mV)
      - Worst point
    * - ``VDD``
-     - 4.45
-     - 31.2
-     - north edge (186.975, 306.45), beyond the last row of ``VDD`` bumps
+     - 1.19
+     - 8.36
+     - top row of cells at the north edge (186.570, 306.450)
    * - ``VSS``
-     - 4.03
-     - 28.2
-     - staging memory by the south edge (113.142, 15.978)
+     - 1.36
+     - 9.55
+     - top row of cells at the north edge (186.570, 306.720)
 
-Both rails miss the 3% limit (section 10).
+Both rails meet the 3% limit, and the tile uses under half of it. The
+current density in the grid is not judged, because the kit gives no
+limits. The largest current in one segment of the maps is 0.79 mA on
+``VDD`` and 1.18 mA on ``VSS``.
 
 5.4 Memory power
 ----------------
 
-Each memory kind has two figures, shown below per instance (R10, typical
-corner, 0.7 V). The workload figure is the power of the testbench's
+Each memory kind has two figures, shown below per instance (r11_full,
+typical corner, 0.7 V). The workload figure is the power of the testbench's
 workload run through the memory's Liberty view. The IR figure is what the
 sign-off's IR analysis used, namely the workload figure plus the fixed
 allowance of the locked limits for that macro. Every figure is an estimate.
@@ -523,17 +539,17 @@ typical-only view of a placeholder memory.
    * - ``rxe_tp_128x64``
      - 8
      - generated, typical
-     - 0.899 (0.865 to 0.941)
+     - 0.897 (0.861 to 0.922)
      - 1.5
-     - 2.399
-     - 19.19
+     - 2.397
+     - 19.18
    * - ``rxe_sp_32x46``
      - 7
      - generated, typical
      - 0.121
      - 0.6
      - 0.721
-     - 5.04
+     - 5.05
    * - ``fakeram7_256x32``
      - 4
      - kit's, typical only
@@ -542,7 +558,7 @@ typical-only view of a placeholder memory.
      - 4.367
      - 17.47
 
-The memories draw 29.48 mW in the workload and 90.08 mW by the IR figures.
+The memories draw 29.47 mW in the workload and 90.07 mW by the IR figures.
 The kit's queue-state memory draws six times the 0.6 mW that the
 specification assumed for it, because its view charges 1.345 pJ to every
 edge of its clock, whether it is accessed or not.
@@ -554,7 +570,8 @@ The tile has 16 scan chains between ``scan_in[15:0]`` and ``scan_out[15:0]``,
 with ``scan_en`` high in shift. Shift runs at 100 MHz with ``clk`` and
 ``ctl_clk`` driven in phase from the tester clock. The scan ports stand on
 the south edge beside the clocks. Outside shift each ``scan_out`` is held
-low by a gate on ``scan_en``. The chains are shown below (R10).
+low by a gate on ``scan_en``. The chains are shown below (R11, traced on
+the routed DEF).
 
 .. list-table::
    :header-rows: 1
@@ -563,16 +580,17 @@ low by a gate on ``scan_en``. The chains are shown below (R10).
    * - Item
      - Value
    * - Chains
-     - 16, of 1,790 or 1,791 scan flops each, 28,645 in all
+     - 16, of 1,794 scan flops each, 28,704 in all
    * - Clock changes
      - one, in chain 0, from ``clk`` to ``ctl_clk`` flops through a lockup
        latch that opens on ``clk``'s falling edge
    * - Inverting chains
-     - 0, 2, 4, 5 and 11, which give their input inverted at ``scan_out``
+     - none, every chain gives its input at ``scan_out`` as shifted in
    * - Shift simulation
-     - 1,799 bits through every chain of the placed netlist, no mismatch
+     - not yet run on R11 (R10: 1,799 bits through every chain of the
+       placed netlist, no mismatch)
    * - ``scan_en``
-     - a tree of 2,549 buffers over 29,899 enable pins (placed)
+     - a tree of 2,713 buffers in 15 levels over 29,958 enable pins
    * - Timing in shift
      - both clocks at 10 ns, 30% of the period outside the tile
    * - Timing of ``scan_en`` and ``scan_in`` in ``func``
@@ -585,10 +603,49 @@ the shift frequency with ``scan_en`` low.
 =======
 
 The RTL parameter ``LANES`` sets the number of parse lanes and ranges from 2
-to 4. Only ``LANES`` = 2, the default, has been synthesized at the frozen
-RTL, laid out, simulated by the testbench and checked by the sign-off. The
-hand-off views of both steppings are at ``LANES`` = 2. Another value needs a
-new layout and a new run of every check.
+to 4. Only ``LANES`` = 2, the default, has been synthesized, laid out and
+checked by the sign-off, and the hand-off views of both steppings are at
+``LANES`` = 2. Another value needs a new layout and a new run of every check.
+
+At ``LANES`` = 3 and 4 the testbench places or drops every packet as its
+reference model expects, and every write, completion and register check
+passes. The back end is sized for two lanes, however, so neither value
+meets the start rate or the 18-cycle header limit. This is a limitation of
+the parameter. The testbench results at seed 1 are shown below (R11
+testbench runs of the twelve sign-off runs, with the top's parameter set).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - ``LANES`` = 2
+     - ``LANES`` = 3
+     - ``LANES`` = 4
+   * - Runs that pass
+     - 12 of 12
+     - 7 of 12
+     - 7 of 12
+   * - Late headers, worst (cycles)
+     - none
+     - 521 in five runs, 20
+     - 1,962 in five runs, 23
+   * - ``beat_rate_pct``, workload run
+     - 100.0
+     - 100.0
+     - 100.0
+   * - ``start_rate_pct``, workload run
+     - 100.0
+     - 70.7
+     - 53.5
+   * - One-bank burst, share of ``LANES``/4 starts a cycle
+     - 88.8%
+     - 58.5%
+     - 46.7%
+
+The five runs that fail are workload, burst, bank, refill and rewrite, on
+late headers alone. Most missed starts are held by admission control,
+whose limits are set for what the two-lane pipeline holds.
 
 8 Timing views
 ==============
@@ -597,9 +654,54 @@ The timing models are written in ``func`` mode, one session for each
 corner, with only that corner's libraries loaded. A model written with both
 corners loaded takes the slow corner's clock latency into the fast model and
 hides hold misses at the chip. The constraints read for the models leave out
-the tile's input driving cells, so each input arc starts at the pin and the
-chip's own drivers apply. The clock periods that the models give are
-738.1 ps at the slow corner and 523.7 ps at the fast one (A0, R10).
+the tile's input driving cells, including those of a stepping's constraints
+that read A0's, so each input arc starts at the pin and the chip's own
+drivers apply. ``scan_en`` has no arc in the models, because ``func`` holds
+it low, and ``scan_out`` is held low behind its gate.
+
+The figures of the models are shown below (R11). Setup and hold are the
+ranges over each group's pins and the input transitions of the tables,
+counted from the clock edge at the tile's pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - A0, slow
+     - A0, fast
+     - B0, slow
+     - B0, fast
+   * - Least ``clk`` period (ps)
+     - 723.5
+     - 529.7
+     - 724.0
+     - 529.7
+   * - ``clk`` tree path, early to late (ps)
+     - 298.6 to 417.6
+     - 188.0 to 275.6
+     - 298.7 to 411.6
+     - 188.1 to 271.0
+   * - ``ctl_clk`` tree path, early to late (ps)
+     - 431.8 to 548.4
+     - 253.3 to 294.1
+     - 431.8 to 543.0
+     - 253.3 to 289.9
+   * - ``rx_tdata`` setup (ps)
+     - -197.4 to -48.9
+     - -142.7 to -66.0
+     - -184.8 to -56.8
+     - -137.8 to -69.7
+   * - ``rx_tdata`` hold (ps)
+     - 146.6 to 297.0
+     - 124.0 to 197.1
+     - 153.8 to 284.0
+     - 127.3 to 190.9
+   * - ``csr_wdata`` hold (ps)
+     - 307.2 to 391.8
+     - 192.6 to 240.6
+     - 287.0 to 361.3
+     - 182.9 to 226.0
 
 The kit's extraction rules hold one model, so the two SPEF files carry the
 same wire values and the corners differ in their cell libraries only. The
@@ -621,7 +723,7 @@ frozen. The differences are shown below.
    * - Item
      - A0
      - B0
-   * - Hold uncertainty at the fast corner
+   * - Hold uncertainty within a clock
      - 5 ps
      - 10 ps
    * - Hold uncertainty between the clocks
@@ -649,38 +751,74 @@ frozen. The differences are shown below.
      -
      - under 3% of instances
 
-B0 is handed off with the same views as A0. Its figures replace those of
-this document once its sign-off run exists.
+B0 is handed off with the same views as A0, and its abstract is the same
+file as A0's. Its figures are shown below, from the ECO's own report on a
+fresh extraction and from the ECO check against A0's routed DEF (R11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 26 30
+
+   * - Figure
+     - B0 of R11
+     - Bound
+   * - Cells added, of A0's 133,550 instances
+     - 4,379 (3.28%)
+     - under 4%
+   * - Cells moved or resized
+     - 2 (0.00%), scan enable buffers
+     - under 3%
+   * - Flops added, memories moved
+     - none
+     - none
+   * - Hold buffers of A0 and B0, of standard-cell area
+     - 10,771, 3.70%
+     - under 7%
+   * - Setup, slow corner (ps)
+     - +16.7
+     - 0 or more
+   * - Hold, fast corner, 10 ps uncertainty (ps)
+     - +9.5
+     - 0 or more
+   * - Pins over the 120 ps transition limit
+     - none, worst 106.2 ps on a scan enable leaf
+     - none
+   * - Pin table
+     - equal to A0's
+     - equal
+
+B0's netlist is proved equivalent to A0's. The sign-off command's checks
+that were run on B0 are given in the README.
 
 10 Known limitations
 ====================
 
-The following items are open at R10 and are listed in the project's open
-items with their causes.
+The following items are open at R11. Those of the sign-off are listed in
+the project's open items with their causes.
 
-- Hold at the fast corner misses by 2.19 ps on 18 input paths from
-  ``rx_tkeep`` to the ingress registers, in both modes, as read by the
-  sign-off. B0 is meant to close them.
-- The static drop is 4.45% on ``VDD`` and 4.03% on ``VSS`` against 3%. The
-  worst points lie beyond the outermost rows of bumps, so the bumps must come
-  nearer the north and south edges or closer together.
-- The 16 um bump pads on M9 break the kit's maximum M9 width of 2 um, and
-  must be drawn as slotted straps.
-- The ``clk`` skew at the slow corner is 69.4 ps against 60 ps.
+- The routed utilization is 63.05% against the target of 61 to 63% (R11).
+- A burst of minimum-size frames into one bank starts at 88.8% of the
+  two-lane rate, because commit asks for bubbles from its first stored entry
+  on (Zavijava-RXE Specification, section 6.4). Traffic spread over the four
+  banks asks for none. No figure of the sign-off measures this rate.
+- ``LANES`` = 3 and 4 meet neither the start rate nor the header limit
+  (section 7), and only ``LANES`` = 2 has been built and checked.
 - Memory timing, area and power are typical-only estimates, derated by 10%
   in timing. ``fakeram7_256x32`` has no layout and is an empty cell in the
   GDS.
 - The timing models are of ``func`` mode only. Scan shift is timed flat with
   the netlist, the SPEF files and ``rxe_shift.sdc``.
-- The timing models have not yet been compared with flat timing of the tile
-  at the chip.
-- Only ``LANES`` = 2 has been built and checked.
+- The timing models have not been compared with flat timing of the tile at
+  the chip.
+- The shift simulation of the chains has not been run on R11.
+- The whole sign-off has not been run on the B0 stepping (section 9).
 
 11 Rebuilding
 =============
 
-Each stepping is rebuilt from the repository as shown below. The hand-off
-target reads the routed folder of each stepping and never reruns the flow.
+Each stepping is rebuilt from the repository as shown below, in this order.
+The hand-off target reads the routed folder of each stepping and never
+reruns the flow.
 
 .. list-table::
    :header-rows: 1
@@ -688,11 +826,19 @@ target reads the routed folder of each stepping and never reruns the flow.
 
    * - Command
      - Result
-   * - ``make place route``
-     - routed A0 in ``build/rxe``
-   * - the B0 ECO on the routed A0 database
-     - routed B0 in the folder named by ``B0_BUILD``, by default
-       ``build/rxe/b0``, with ``6_final.odb``, ``.def``, ``.v`` and ``.gds``
+   * - ``make route``
+     - every stage from synthesis to the routed A0 GDS in ``build/rxe``,
+       redone where its inputs changed
+   * - ``signoff run signoff/rxe.toml``
+     - A0's sign-off, whose parasitics in ``build/signoff/rxe/parasitics``
+       the ECO reads
+   * - ``make eco``
+     - routed B0 in ``build/rxe/b0``, with ``6_final.odb``, ``.def``,
+       ``.v``, ``.spef`` and ``.gds``
+   * - ``make eco_check equiv_b0``
+     - B0's cell budget against A0, and B0's netlist proved equal to A0's
+   * - ``signoff run signoff/rxe_b0.toml``
+     - B0's sign-off, in ``build/signoff/rxe_b0``
    * - ``make handoff``
      - the views of section 1 for both steppings, in
        ``build/rxe/handoff/a0`` and ``build/rxe/handoff/b0``, each with a
@@ -701,7 +847,13 @@ target reads the routed folder of each stepping and never reruns the flow.
      - the A0 views alone
    * - ``make pin_table``
      - ``doc/pin_order.csv`` again from the routed A0 design
+   * - ``make signoff``
+     - the flow, A0's whole sign-off in ``build/signoff/rxe``, the ECO, B0's
+       whole sign-off in ``build/signoff/rxe_b0`` and the project's own
+       checks
 
 ``A0_BUILD`` and ``B0_BUILD`` name the routed folders, ``A0_SDC`` and
 ``B0_SDC`` the constraints of each stepping, and ``HANDOFF`` the output
-folder.
+folder. B0 is handed off with its own constraints,
+``constraints/rxe_b0.sdc``. The ECO takes A0's parasitics from A0's
+sign-off in ``build/signoff/rxe`` (``ECO_SPEF_DIR``).

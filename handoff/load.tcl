@@ -34,32 +34,32 @@ read_db $source/6_final.odb
 # Reads the stepping's constraints in one mode, with propagated clocks.
 # The mode variable of sign-off wins over the flow's own.
 proc read_mode {mode {skip {}}} {
-  global env out
+  global env
   set ::clock_tree_built 1
   set env(SIGNOFF_MODE) $mode
-  if {$skip eq ""} {
-    read_sdc $env(HANDOFF_SDC)
-    return
+
+  # Skipped commands do nothing while the constraints are read. B0's SDC
+  # sources A0's, so leaving lines out of a copy of the top file would miss
+  # them.
+  set ::read_mode_skipped 0
+  foreach command $skip {
+    rename ::$command ::read_mode_kept_$command
+    proc ::$command {args} {incr ::read_mode_skipped}
+  }
+  set status [catch {read_sdc $env(HANDOFF_SDC)} message options]
+  foreach command $skip {
+    rename ::$command {}
+    rename ::read_mode_kept_$command ::$command
+  }
+  if {$status} {
+    return -options $options $message
   }
 
-  # Lines that start with a skipped command are left out of a copy
-  set handle [open $env(HANDOFF_SDC)]
-  set kept {}
-  set dropped 0
-  foreach line [split [read $handle] \n] {
-    if {[lindex [split [string trim $line]] 0] in $skip} {
-      incr dropped
-      continue
-    }
-    lappend kept $line
+  if {$skip eq ""} {
+    return
   }
-  close $handle
-  if {$dropped == 0} {
-    error "read_mode: $env(HANDOFF_SDC) has no line with [join $skip {, }]"
+  if {$::read_mode_skipped == 0} {
+    error "read_mode: $env(HANDOFF_SDC) calls none of [join $skip {, }]"
   }
-  set copy $out/reports/[file rootname [file tail $env(HANDOFF_SDC)]]_$mode.model.sdc
-  set handle [open $copy w]
-  puts -nonewline $handle [join $kept \n]
-  close $handle
-  read_sdc $copy
+  puts "read_mode: $mode, $::read_mode_skipped calls of [join $skip {, }] left out"
 }
