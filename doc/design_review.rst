@@ -142,9 +142,9 @@ marked planned needs a run that the testbench does not have.
        is 1.8 W/mm2, 2.3 W/mm2 in the southern half, and the kit's figures
        for single feed points give 3.0 to 3.9%.
      - medium
-     - Bumps land on 16 um M9 pads with straps through them, and sign-off
-       feeds each rail over the pads. The southern strap pitch is halved if
-       needed.
+     - Bumps land on 16 um pads with straps through them, and sign-off
+       feeds each rail over the pads. The pads later moved to the Pad layer
+       on a denser M8 and M9 mesh (row DR28).
      - Flow check: sign-off static IR drop on the routed database with
        those sources
    * - DR12
