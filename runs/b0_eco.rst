@@ -269,7 +269,23 @@ cells added and resized and its hold-buffer area.
 4 Sign-off
 ==========
 
-The sign-off command was not run on the B0 of R11. ``make signoff``
+The sign-off command's frozen, equiv, slack and electrical checks were
+run on the B0 of R11 (runs ``r11_b0`` and, after its frozen exception list
+lost ``FILLER_*``, which matched no change, ``r11_b0_frozen``). All four
+pass, as shown below. The whole sign-off of B0 has not been run.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 938 s
+   PASS  electrical   13 of 13 items passed, 1715 s
+   PASS  slack        36 of 36 items passed, 1721 s
+   PASS  frozen       7 of 7 items passed, 424 s
+   slack setup/func/SS 0.026991 ns, u_commit.wb_valid[0] to u_commit.u_state_ram_1 addr_in[3]
+   slack hold/func/FF 0.003213 ns, rx_tdata[359] to u_ingress.entry[1043] D
+   electrical slew/func/SS 0 pins over; worst g_lane[0].u_lane._15245_/A 0.107 ns (at most 0.12)
+
+The hold uncertainty there is B0's 10 ps, so the same end would read
++8.2 ps at A0's 5 ps. ``make signoff``
 (``scripts/signoff_all.sh``) writes A0's sign-off to
 ``build/signoff/rxe``, whose parasitics the ECO reads by default, then
 runs ``make eco``, ``make eco_check``, ``make equiv_b0`` and the sign-off
@@ -285,8 +301,7 @@ spent on the input budgets' reference register.
 5 Not checked
 =============
 
-The sign-off command's checks were not run on the B0 of R11, so its
-slack, transition and frozen figures are open. The copies are judged
+The whole sign-off was not run on the B0 of R11. The copies are judged
 before routing on the estimate of their changed wires, which read
 ``scan_enable_1_350`` at 125.1 ps after its first copy where the B0
 extraction later read its whole branch under 42 ps, so that net took

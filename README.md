@@ -11,97 +11,127 @@ virtio-net header, the transport headers and the realigned payload on two
 `LANES` = 2. The specification is [doc/spec.rst](doc/spec.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the review table
 is in [doc/design_review.rst](doc/design_review.rst), and what the chip needs
-to integrate the tile is in [doc/integration.rst](doc/integration.rst).
+to integrate the tile is in [doc/integration.rst](doc/integration.rst), with
+the pin order in [doc/pin_order.csv](doc/pin_order.csv).
 
 ![Routed rxe tile](runs/rxe_layout.png)
 
-The picture is the routed run R10 of [runs/runs.rst](runs/runs.rst), drawn
-without its wires.
+The picture is the routed run R11 of [runs/runs.rst](runs/runs.rst), drawn
+without its wires: cells coloured by unit, the memories, the signal pins
+and the bump pads of both rails.
 
 ## Status
 
-The design is **not signed off**. The whole sign-off command ran on run R9
-(RTL of commit 09e9538, flow of commit cc33953) and failed on electrical
-(scan-enable slews, one port without a buffer), IR drop, the M9 width rule
-of the bump pads, the start-rate goal and the missing run record; the
-record is in
-[runs/r9_r10_signoff.rst](runs/r9_r10_signoff.rst). Run R10 is the RTL and
-flow of this landing, made at commit ac90c7c and rebuilt by a clean
-checkout's CI at commit a47a3d4; its figures are below, with the sign-off
-checks that were run on it. The whole sign-off has not been repeated on R10.
+The design is **not signed off**. Run R11 of the A0 stepping went through
+the whole sign-off command (run r11_full, with `--record`), in which 24
+checks passed, among them slack, electrical, ir, drc, equiv, lvs, bench,
+mutants, coverage and gatesim; the exceptions, constrained, clocks and sdc
+checks, the goals and the record had not finished when this landing was
+made, so R11 has no verdict. The B0 stepping, made from R11 by `make eco`,
+passed the sign-off command's frozen, equiv, slack and electrical checks
+(runs r11_b0 and r11_b0_frozen); its whole sign-off has not been run.
+Release 1.0 is not marked, because `make signoff` from a clean checkout,
+which rebuilds both steppings and runs both whole sign-offs, has not been
+run. The record of R11 is [runs/r11_signoff.rst](runs/r11_signoff.rst) and
+that of B0 [runs/b0_eco.rst](runs/b0_eco.rst).
 
-The RTL is frozen at this landing (commit 826a383 and later). The frozen
-outline is a core of 253.098 x 304.560 um (77,083.5 um2) in a die of
-257.418 x 308.880 um (79,511.3 um2), from the formula of the specification
-(section 8.1) on the frozen netlist. After the freeze an RTL change needs a
-reason from a report, a review or a failing test.
+Open: the routed utilization of 63.05% against 61 to 63% (trial R11d, with
+the placer's early repair buffers dropped, reads 62.80% and is not yet
+signed off), the whole sign-off of B0, `make signoff` from a clean checkout,
+and the mutant survivor `rxe_qsel.sv:202` below. The RTL is frozen at the
+data-walk fix of review row DR27 (commit e19c8cb); the outline is the one
+fixed at the freeze, 257.418 x 308.880 um.
 
-| Target | Specification | Measured (R10) | State |
-|---|---|---|---|
-| Placed cells | about 85,000 | 124,599 placed standard cells, 101,772 synthesized, at `LANES` = 2 | open |
-| Setup, slow corner, placed | within 5% of 740.7 ps (-37 ps) | +23.0 ps, no failing end | met |
-| Setup, slow corner, routed | 740.7 ps with 22 ps uncertainty and 5% OCV | +2.6 ps worst | met |
-| Hold, fast corner, routed | 5 ps uncertainty | +5.0 ps worst in the flow's report; the sign-off command reads -2.19 ps on 18 input paths | open |
-| Router DRC, antennas | none | 0 markers, 0 violations | met |
-| Utilization, aspect | 62% within 1 point, 1.2 | 62.77%, 1.203 | met |
-| clk insertion and skew, slow | at most 380 ps, at most 60 ps | 315.3 ps mean, 69.4 ps skew (fast 51.1 ps) | open (skew) |
-| ctl_clk insertion, slow | 450 ps | 446.2 ps | met |
-| SLVT share | at most 28% | 13.01% | met |
-| Scan chains | 16 within 5% | 1,790 to 1,791 flops, one lockup latch, shift simulation passes | met |
-| Header window to header write | at most 18 cycles | 18 at most in every bench run, and in seeds 1 to 10 of every run | met |
-| beat_rate_pct, start_rate_pct | 100, 100 | 100, 99.8 (workload run) | open |
-| Bench, mutants, coverage | the sign-off bars | 16 of 16 bench items; mutants 96.7% (control 95.0%); 100% of 2,092 lines and 779 branches | met |
-| Equivalence of the routed netlist | proved | proved with scan_en = 0, scan outputs left out; a copy with a planted fault is found not equivalent (CI run of a47a3d4) | met |
-| Whole sign-off | SIGNOFF PASS | R9: SIGNOFF FAIL, 24 checks pass, ir, drc, electrical, goals and record fail; R10 checked in part, below | open |
+The table below gives each target against the measured figures of the A0
+stepping (run R11, RTL of commit e19c8cb, flow of commit 386f9db) and of
+the B0 stepping (`make eco` on R11, commit bc9cab4). A figure read by
+the sign-off command names the sign-off run; the rest come from the flow's
+reports and the project's own scripts.
 
-The sign-off command's checks on R10 so far are shown below; the whole
-record of R9 and R10 is in [runs/r9_r10_signoff.rst](runs/r9_r10_signoff.rst).
-
-| Check on R10 | Result |
-|---|---|
-| electrical | pass, 13 of 13 (R9 failed on scan-enable slews and an unbuffered port) |
-| slack | fail: hold at the fast corner -2.19 ps on 18 input paths (rx_tkeep to u_ingress.entry), 34 of 36 items pass |
-| antenna | N/A, the kit has no antenna rules |
-| ir | fail: VDD 4.45%, VSS 4.03% (limit 3%), worst at the north and south edges beyond the last rows of bumps, with nine feed points a pad |
-| clocks, drc | started on R10, not finished when this landing was made |
-| lock, design, bench, mutants, coverage | pass (CI) |
-| early, on the placed DEF | pass: lock, placement (taps), exceptions, constrained, sdc |
-
-On R9 the drc deck found the 16 um M9 bump pads wider than the 2 um
-maximum of M9 (rule M9.W.5), and the IR drop read 4.15% on VDD and 4.33% on
-VSS with one feed point a pad; both stand open. R10, rebuilt by the
-clean-checkout CI run of commit a47a3d4 (13 of 13 steps passed in 47
-minutes), gave the same placed and routed figures as the build they were
-first read from.
+| Target | Specification | A0, R11 | B0, `make eco` on R11 | State |
+|---|---|---|---|---|
+| Placed cells | about 125,000 within 10% | 125,571 placed, 103,265 synthesized, 133,503 routed (R11) | 4,379 cells added (3.28%) | met |
+| Setup, slow corner | 740.7 ps with 22 ps uncertainty and 5% OCV | +27.4 ps (r11_full; flow +11.0) | +16.7 ps (ECO report, extracted) | met |
+| Hold, fast corner | 5 ps uncertainty (A0), 10 ps (B0) | +3.1 ps, 36 of 36 timing items in both modes (r11_full) | +9.5 ps (ECO report, extracted); +3.2 ps, 36 of 36 timing items in both modes (sign-off, r11_b0) | met |
+| Data-net transition | 160 ps (A0), 120 ps (B0) | electrical passes, 13 of 13 (r11_full) | no pin over 120 ps (ECO report); electrical passes, 13 of 13, worst 107 ps (r11_b0) | met |
+| Static IR drop | at most 3% a rail | VDD 1.19%, VSS 1.36% (r11_full) | not run | met (A0) |
+| Layout rules | the sign-off's deck | drc passes, 3 of 3 (r11_full) | not run | met (A0) |
+| Router DRC, antennas | none | 0 markers, 0 violations (R11) | 0 markers (ECO report) | met |
+| Utilization, aspect | 62% within 1 point, 1.2 | 63.05%, 1.203 (R11) | unchanged outline | open (utilization) |
+| clk insertion and skew | at most 380 ps, at most 60 ps at each corner | 334.3 ps, 54.6 ps slow; 211.9 ps, 39.2 ps fast (R11) | tree frozen | met |
+| ctl_clk insertion | 450 ps within 30 | 444.8 ps slow (R11) | tree frozen | met |
+| SLVT share | at most 28% | 10.77% (R11) | 10.43% | met |
+| Hold buffers | B0: A0's and B0's under 7% of cell area | 6,407 buffers, 2.29% (R11) | 10,771, 3.70% | met |
+| ECO budgets | under 4% added, under 3% moved or resized, no flop | | 3.28% added, 2 resized (0.00%), no flop, memories unmoved | met |
+| Scan chains | 16 within 5% | 16 chains of 1,794 flops, one lockup latch (R11) | frozen | met |
+| Header window to header write | at most 18 cycles | 18 at most in every bench run, `+test=walk` included | same netlist function | met |
+| beat_rate_pct, start_rate_pct | 100, 100 | 100.0, 100.0 (workload run of r11_full) | same netlist function | met |
+| Bench, mutants, coverage | the sign-off bars | 16 of 16 bench items; mutants 29 of 30 caught, control 18 of 20 with one equivalent; coverage 100% of lines and branches (r11_full) | | met |
+| Equivalence | proved | routed netlist against the RTL proved (r11_full, and `make equiv` in CI); planted fault found by a counterexample in 6 minutes (`make equiv_bad`, R11) | B0 against A0 proved in 13 s; planted fault found | met |
+| Whole sign-off | SIGNOFF PASS | r11_full: 24 checks passed, the rest not finished at this landing | not run | open |
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure
-and cause. The locked size setting (cells = 170,000) is twice the planned
-85,000 cells and is listed there too. Flat timing across levels does not
-apply, because the tile is one level.
+and cause. The locked `cells` setting is a size ceiling at twice the first
+estimate, so the project's targets script, not the sign-off's size check,
+holds the tile to its planned size of about 125,000 placed cells within 10%.
+Flat timing across levels does not apply, because the tile is one level.
 
-Known weaknesses, not in pending because no check measures them:
+Known weaknesses, not in pending because no check of the sign-off or of the
+project measures them:
 
-- A one-block buffer followed at once by a buffer whose first block ends in
-  all ones in its low 12 address bits can hold the data stream a cycle, which
-  could bring a header to 19 cycles; the case was not seen in 120 seeded
-  bench runs (row DR27 of the design review, section 1).
-- Mutant survivors: `rxe_commit.sv:916` (bit 3 of the in-flight bubble
-  count, which stays at 2 or below in every run, so bit 3 is never reached),
-  `rxe_qsel.sv:277` (the output payload differs only while its valid is
-  low), and two that were drawn in earlier runs, `rxe_parse_lane.sv:127`
-  (device bit 4 inverted four times before it is read, equivalent) and
-  `rxe_csr.sv:306` (read data while `csr_rvalid` is low). None was proved
-  equivalent by a tool.
+- A burst of minimum-size frames into the queues of one bank starts at
+  88.8% of the two-lane rate, because commit counts the last commit and the
+  commit in progress toward its bubble requests (`+test=bank`,
+  specification section 6.4). Traffic spread over the four banks, as in the
+  start-rate windows, asks for no bubble.
+- At `LANES` = 3 and 4 the back end, sized for two lanes, takes about 0.54
+  starts a cycle: `start_rate_pct` reads 70.7 and 53.5, and headers reach
+  20 and 23 cycles (`make lanes`, record
+  [runs/r11_bench_cases.rst](runs/r11_bench_cases.rst)). Only `LANES` = 2
+  meets the specification.
+- Mutant survivors. In the draw of r11_full: `rxe_commit.sv:916` (bit 3 of
+  the in-flight bubble count, whose peak is 1 at two lanes, so no port check
+  can see it), `rxe_qsel.sv:277` (payload while its valid is low, gated at
+  every use) and `rxe_qsel.sv:202` (table zeroing done at once after reset).
+  The last one gates table writes until the 256 cycles of zeroing have
+  passed, and it survived every bench run, so no run writes a table group
+  while the zeroing goes on. A run that does so and then steers a packet by
+  that group would kill it, and is not yet written. Earlier draws also left
+  `rxe_parse_lane.sv:127` (device bit 4, inverted four times before it is
+  read, equivalent) and `rxe_csr.sv:306` (read data while `csr_rvalid` is
+  low). The sign-off found `rxe_staging.sv:159` equivalent. No other
+  survivor was proved equivalent by a tool.
+- With the VSS array offset by half a pitch, only the VDD pads stand within
+  half a pitch of every core edge; the outermost VSS pads stand 26.55 um
+  (west and east) and 32.28 um (south and north) inside it. The dense M8
+  and M9 mesh carries the strips beyond them, and both rails pass the drop
+  limit.
+- The flow's fast-corner hold reads input paths about 1 ps worse than the
+  sign-off, because with both corners loaded it picks another reference
+  register for the input budgets (record
+  [runs/r11_hold_clock.rst](runs/r11_hold_clock.rst)).
+- The capacity start state of the commit-pipeline model took 283 to 295 s
+  against the model script's 300 s budget.
+- The hand-off's check that the view constraints drop their driving cells
+  was seen to fail only on an ad-hoc empty SDC, not on a case in
+  `tests/cases/`.
+- Memory timing, area and power rest on generated, typical-only views, and
+  `fakeram7_256x32` is an empty cell in the GDS.
+
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls). It runs the sign-off
-command's lock, design, bench, mutants and coverage checks, the flow at full
-size through detailed routing and the GDS, the project's own checks (each is
-first seen to fail on a planted bad input under `tests/cases/`), the
-equivalence of the routed netlist with the RTL, and the sign-off command's
-early check on the placed design. `make signoff` rebuilds every stage, runs
-the whole sign-off command and then every own check; it takes hours and runs
+The test command is `make ci` (what `.ci/run` calls). It runs two lanes side
+by side. One runs the sign-off command's lock, rebuilt, design, bench,
+mutants and coverage checks, the project's own checks on their planted bad
+inputs under `tests/cases/`, the four-state reset run and the directed bench
+runs (start log, buffer walk, bank-0 capacity). The other runs the flow at
+full size through detailed routing and the GDS, with the placed-design checks
+and the sign-off command's early check beside the routing, and then the
+routed checks and the equivalence of the routed netlist with the RTL.
+`make signoff` rebuilds every stage, runs the whole sign-off command on A0,
+makes B0 by `make eco` from A0 and the sign-off's parasitics, runs the
+sign-off command on B0, and then every own check. It takes hours and runs
 outside CI.
 
 | Command | What it does |
@@ -112,16 +142,18 @@ outside CI.
 | `make check_floorplan check_routed check_pending` | floorplan, utilization, pin-side and slack checks, and unconstrained ends, unmatched constraints, illegal macros, unconnected supplies and unrouted nets |
 | `make check_sources` | sign-off feed points against the routed bump pads |
 | `make check_chains check_chains_routed scan_shift` | scan chains traced in the DEF and shifted through the placed netlist |
-| `make check_targets reset_x` | routed clock, outline and SLVT targets; four-state reset run |
-| `make equiv equiv_bad` | routed netlist against the RTL, and a copy with a planted fault |
+| `make check_targets reset_x` | routed clock, outline, SLVT and placed-size targets; four-state reset run |
+| `make start_log walk capacity` | workload run with every missed start logged by cause, the buffer-walk case of review row DR27, and the bank-0 capacity case, each with a `_bad` case |
+| `make lanes` | every bench run at `LANES` = 3 and 4 (outside CI) |
+| `make equiv equiv_bad` | routed netlist against the RTL, and a copy with a planted fault (the second outside CI) |
 | `make eco` | B0 stepping: hold and transition ECO on the routed A0 design into `build/rxe/b0/` (input `ECO_INPUT`, sign-off parasitics `ECO_SPEF_DIR`), with its own DEF, GDS, netlist and SPEF |
-| `make eco_check eco_bad equiv_b0 equiv_b0_bad` | B0 against its bounds on A0 and a planted bad case, and the B0 netlist against A0's with a planted fault |
-| `make signoff` | every stage, the whole sign-off and every own check (outside CI) |
-| `make model` | the two protocol models (needs Debian's `rumur`; outside CI) |
-| `make picture` | the small routed picture in `runs/` |
+| `make eco_check eco_bad equiv_b0 equiv_b0_bad` | B0 against its cell budgets on A0 and a planted bad case, and the B0 netlist against A0's with a planted fault |
 | `make handoff` | GDS, LEF abstract, netlist, slow and fast timing models and SPEF, and the SDC of each mode, for the A0 and B0 steppings, from their routed folders (`A0_BUILD`, `B0_BUILD`) |
 | `make pin_table` | `doc/pin_order.csv` from the routed DEF |
 | `make mem_views` | the memory views generated afresh in `build/mem/views`, which the sign-off compares with the committed ones |
+| `make signoff` | every stage, the whole sign-off of A0 and B0 and every own check (outside CI) |
+| `make model` | the two protocol models (needs Debian's `rumur`; outside CI) |
+| `make picture` | the small routed picture in `runs/` |
 | `make ci` | everything CI runs |
 
 Each flow stage saves an `.odb` and a DEF under `build/rxe/` and is redone
@@ -134,7 +166,8 @@ The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` is signed off. Synthesis, placement and routing,
 simulation and equivalence run on the tools named, with their versions and
 the step each runs, in [tools/README.rst](tools/README.rst). OpenROAD draws
-the stage pictures, and KLayout draws the picture above and merges the GDS.
+the stage pictures and extracts the routed design, and KLayout draws the
+picture above and merges the GDS.
 The ASAP7 kit comes from the flow scripts' platform folder
 (`$FLOW_HOME/platforms/asap7`).
 
@@ -149,6 +182,7 @@ The ASAP7 kit comes from the flow scripts' platform folder
 | `constraints/` | the SDC for the `func`, `shift` and flow modes |
 | `flow/` | one Tcl script a stage and the settings by stage |
 | `handoff/` | scripts of the hand-off views of each stepping |
+| `eco/` | the B0 hold and transition ECO on the routed A0 design |
 | `tools/` | tool commands, the synthesis script and hooks |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `scripts/`, `tests/` | own checks, CI script and their bad inputs |
