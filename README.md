@@ -37,8 +37,8 @@ that of B0 [runs/b0_eco.rst](runs/b0_eco.rst).
 
 Open: the routed utilization of 63.05% against 61 to 63% (trial R11d, with
 the placer's early repair buffers dropped, reads 62.80% and is not yet
-signed off), the whole sign-off of B0, `make signoff` from a clean checkout,
-and the mutant survivor `rxe_qsel.sv:202` below. The RTL is frozen at the
+signed off), the whole sign-off of B0 and `make signoff` from a clean
+checkout. The RTL is frozen at the
 data-walk fix of review row DR27 (commit e19c8cb); the outline is the one
 fixed at the freeze, 257.418 x 308.880 um.
 
@@ -92,11 +92,14 @@ project measures them:
 - Mutant survivors. In the draw of r11_full: `rxe_commit.sv:916` (bit 3 of
   the in-flight bubble count, whose peak is 1 at two lanes, so no port check
   can see it), `rxe_qsel.sv:277` (payload while its valid is low, gated at
-  every use) and `rxe_qsel.sv:202` (table zeroing done at once after reset).
-  The last one gates table writes until the 256 cycles of zeroing have
-  passed, and it survived every bench run, so no run writes a table group
-  while the zeroing goes on. A run that does so and then steers a packet by
-  that group would kill it, and is not yet written. Earlier draws also left
+  every use) and `rxe_qsel.sv:202` (table zeroing reported done at once
+  after reset). The last one gates table writes until the 256 cycles of
+  zeroing have passed, but the CSR bridge already holds every core-domain
+  access until `STATUS` reads 1, which also waits for commit's zeroing of
+  the same length. Read from the RTL, the mutant only makes the tile ready
+  one cycle before the table's last zeroing write, and a held table write
+  takes longer than that to reach the table through the bridge, so no port
+  check is expected to see it; a tool has not proved this. Earlier draws also left
   `rxe_parse_lane.sv:127` (device bit 4, inverted four times before it is
   read, equivalent) and `rxe_csr.sv:306` (read data while `csr_rvalid` is
   low). The sign-off found `rxe_staging.sv:159` equivalent. No other
