@@ -79,10 +79,13 @@ plus the locked ``macro_mw`` allowance).
 ================
 
 The whole sign-off ran on R11 at commit 386f9db's flow with ``-j 6`` and
-``--record``, on a machine shared with the trial R11d and the CI run. The
-lines below are from its log. The exceptions, constrained, clocks and sdc
-checks, the goals and the record were still running when the landing
-carrying this record was made, so R11 has no verdict yet.
+``--record``, in 2 hours 32 minutes, on a machine shared with the trial R11d
+and the CI run. Its verdict was SIGNOFF FAIL. Every check of the design
+passed, and the record failed only because ``signoff/pending`` still held
+the row ``rxe:record:run`` for the missing record when the run started.
+The run wrote its figures to ``runs/signoff.csv`` all the same. The row was
+removed afterwards, and the whole run has not been repeated. The lines
+below are from its log.
 
 .. code-block:: text
 
@@ -112,6 +115,17 @@ carrying this record was made, so R11 has no verdict yet.
    PASS  gatesim      24 of 24 items passed, 4927 s
    PASS  drc          3 of 3 items passed, 6843 s
    PASS  mutants      2 of 2 items passed, 6964 s
+   PASS  exceptions   3 of 3 items passed, 9084 s
+   PASS  constrained  19 of 19 items passed, 9086 s
+   PASS  clocks       16 of 16 items passed, 9087 s
+   PASS  sdc          23 of 23 items passed, 9090 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/run: nothing fails under the pending row rxe:record:run: remove the row
+           note: 19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL rxe (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
 
 Its timing reports give +27.4 ps of setup at SS and +3.1 ps of hold at FF
 (``rx_tdata[144]``), where the flow's own finish report reads +11.0 ps and

@@ -13,7 +13,9 @@ hold. Placed slack is the estimate at detailed placement with ideal clocks and
 before any repair up to R6, and after the placement stage's setup repair
 from R8 on; routed slack is on extracted wires with propagated clocks.
 Overflow is that of global routing, which detailed routing then cleared.
-A record of each run that decided something follows the table.
+A record of each run that decided something follows the table. The file
+``signoff.csv`` beside it is written by the sign-off command's ``--record``
+option, from the whole sign-off run of R11.
 
 .. list-table::
    :header-rows: 1

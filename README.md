@@ -22,23 +22,27 @@ and the bump pads of both rails.
 
 ## Status
 
-The design is **not signed off**. Run R11 of the A0 stepping went through
-the whole sign-off command (run r11_full, with `--record`), in which 24
-checks passed, among them slack, electrical, ir, drc, equiv, lvs, bench,
-mutants, coverage and gatesim; the exceptions, constrained, clocks and sdc
-checks, the goals and the record had not finished when this landing was
-made, so R11 has no verdict. The B0 stepping, made from R11 by `make eco`,
-passed the sign-off command's frozen, equiv, slack and electrical checks
-(runs r11_b0 and r11_b0_frozen); its whole sign-off has not been run.
-Release 1.0 is not marked, because `make signoff` from a clean checkout,
-which rebuilds both steppings and runs both whole sign-offs, has not been
-run. The record of R11 is [runs/r11_signoff.rst](runs/r11_signoff.rst) and
-that of B0 [runs/b0_eco.rst](runs/b0_eco.rst).
+The design is **not signed off**. The whole sign-off command ran on run R11
+of the A0 stepping (run r11_full, with `--record`, flow of commit 386f9db)
+and gave SIGNOFF FAIL: 29 checks passed, slack, electrical, ir, drc, lvs,
+equiv, clocks, sdc, bench, mutants, coverage, gatesim and goals among
+them, and the record failed only because the open-items list still held
+its row for the missing record, which the run then wrote
+([runs/signoff.csv](runs/signoff.csv)). The row is gone from
+[signoff/pending](signoff/pending) since, and the whole run has not been
+repeated. The B0 stepping, made from R11 by `make eco`, passed the sign-off
+command's frozen, equiv, slack and electrical checks (runs r11_b0 and
+r11_b0_frozen); its whole sign-off has not been run. Release 1.0 is not
+marked, because neither stepping has a SIGNOFF PASS and `make signoff`
+from a clean checkout, which rebuilds both steppings and runs both whole
+sign-offs, has not been run. The record of R11 is
+[runs/r11_signoff.rst](runs/r11_signoff.rst) and that of B0
+[runs/b0_eco.rst](runs/b0_eco.rst).
 
 Open: the routed utilization of 63.05% against 61 to 63% (trial R11d, with
 the placer's early repair buffers dropped, reads 62.80% and is not yet
-signed off), the whole sign-off of B0 and `make signoff` from a clean
-checkout. The RTL is frozen at the
+signed off), a whole sign-off of A0 that passes, the whole sign-off of B0,
+and `make signoff` from a clean checkout. The RTL is frozen at the
 data-walk fix of review row DR27 (commit e19c8cb); the outline is the one
 fixed at the freeze, 257.418 x 308.880 um.
 
@@ -68,7 +72,7 @@ reports and the project's own scripts.
 | beat_rate_pct, start_rate_pct | 100, 100 | 100.0, 100.0 (workload run of r11_full) | same netlist function | met |
 | Bench, mutants, coverage | the sign-off bars | 16 of 16 bench items; mutants 29 of 30 caught, control 18 of 20 with one equivalent; coverage 100% of lines and branches (r11_full) | | met |
 | Equivalence | proved | routed netlist against the RTL proved (r11_full, and `make equiv` in CI); planted fault found by a counterexample in 6 minutes (`make equiv_bad`, R11) | B0 against A0 proved in 13 s; planted fault found | met |
-| Whole sign-off | SIGNOFF PASS | r11_full: 24 checks passed, the rest not finished at this landing | not run | open |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL (r11_full): 29 checks passed, record failed on a stale open item | not run; frozen, equiv, slack, electrical pass | open |
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure
 and cause. The locked `cells` setting is a size ceiling at twice the first
