@@ -159,7 +159,9 @@ export SCAN_ASYNC_INPUTS = rst_n ctl_rst_n
 # Placement
 # ==================================================================
 
-export PLACE_DENSITY    = 0.66
+# 0.60 leaves the cache channels routable with the placement repair left
+# out (record of run R11c, section 4)
+export PLACE_DENSITY    = 0.60
 export PLACE_SEED       = 1
 
 # Buffers and sizes of placement stay out of SLVT, whose share of the

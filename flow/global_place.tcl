@@ -11,7 +11,11 @@ set_dont_use $env(PLACE_DONT_USE)
 # Global placement
 # ==================================================================
 
-global_placement -timing_driven -virtual_cts \
+# The timing passes weight nets but leave the netlist as it is: the
+# buffers and sizes of the early passes, kept by default, were 15,911 of
+# R10's placed cells, and the repair after the scan chains buffers the
+# finished placement instead (record of run R11c, section 4)
+global_placement -timing_driven -virtual_cts -keep_resize_below_overflow 0 \
   -density $env(PLACE_DENSITY) -random_seed $env(PLACE_SEED)
 
 # ==================================================================
