@@ -17,7 +17,7 @@ REPORTS = $(BUILD)/reports
 .PHONY: all synth floorplan pdn scan global_place detail_place place place_timing \
         place_image early early_place model start_log start_log_bad walk walk_bad capacity capacity_bad lanes lanes_bad reset_x equiv equiv_bad scan_shift scan_shift_bad \
         check_floorplan check_chains check_chains_routed check_pending integrity_bad check_sources check_scripts picture \
-        handoff handoff_a0 handoff_b0 pin_table mem_views signoff ci clean FORCE
+        handoff handoff_a0 handoff_b0 handoff_bad pin_table mem_views signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -237,6 +237,11 @@ handoff_a0:
 
 handoff_b0:
 	$(MAKE) -f handoff/handoff.mk STEP=b0 SOURCE=$(B0_BUILD) SDC=$(B0_SDC) OUT=$(HANDOFF)/b0
+
+# The timing views' constraints on an SDC without driving cells, which
+# must stop the view
+handoff_bad:
+	HANDOFF_SDC=tests/cases/handoff_no_driving_cell.sdc $(PNR_RUN) handoff/read_mode_bad.tcl
 
 # The committed pin table, written again from the routed A0 design
 PIN_RUN ?= R11

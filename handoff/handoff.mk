@@ -17,7 +17,7 @@ export HANDOFF_SDC    = $(SDC)
 
 ROUTED  = $(SOURCE)/6_final.odb $(SOURCE)/6_final.def $(SOURCE)/6_final.v $(SOURCE)/6_final.gds
 MODES   = func shift
-SCRIPTS = handoff/load.tcl $(SDC) $(LIBS_SLOW) $(LIBS_FAST)
+SCRIPTS = handoff/load.tcl handoff/read_mode.tcl $(SDC) $(LIBS_SLOW) $(LIBS_FAST)
 
 VIEWS = $(OUT)/$(DESIGN).gds $(OUT)/$(DESIGN).v $(OUT)/$(DESIGN).lef $(OUT)/pin_order.csv \
         $(foreach corner,$(CORNERS),$(OUT)/$(DESIGN)_$(corner).lib $(OUT)/$(DESIGN)_$(corner).spef) \

@@ -58,6 +58,9 @@ expect_failure check_targets_cells "FAIL  placed_cells             171,230" \
 expect_failure pin_table_moved "clk: input clock south M5 9.324 in the layout" \
   python3 scripts/pin_table.py tests/cases/pin_order_moved.def --check tests/cases/pin_order_clocks.csv
 
+expect_failure handoff_driving_cell "calls none of set_driving_cell" \
+  make -s handoff_bad
+
 expect_failure check_eco_flop "FAIL  added_flops               1" \
   python3 scripts/check_eco.py tests/cases/eco_a0.def tests/cases/eco_b0_bad.def \
   --lef "$cell_lef" --lef "${cell_lef/_R_/_L_}" --lef "${cell_lef/_R_/_SL_}" \

@@ -119,9 +119,6 @@ project measures them:
   [runs/r11_hold_clock.rst](runs/r11_hold_clock.rst)).
 - The capacity start state of the commit-pipeline model took 283 to 295 s
   against the model script's 300 s budget.
-- The hand-off's check that the view constraints drop their driving cells
-  was seen to fail only on an ad-hoc empty SDC, not on a case in
-  `tests/cases/`.
 - Memory timing, area and power rest on generated, typical-only views, and
   `fakeram7_256x32` is an empty cell in the GDS.
 
@@ -156,6 +153,7 @@ outside CI.
 | `make eco` | B0 stepping: hold and transition ECO on the routed A0 design into `build/rxe/b0/` (input `ECO_INPUT`, sign-off parasitics `ECO_SPEF_DIR`), with its own DEF, GDS, netlist and SPEF |
 | `make eco_check eco_bad equiv_b0 equiv_b0_bad` | B0 against its cell budgets on A0 and a planted bad case, and the B0 netlist against A0's with a planted fault |
 | `make handoff` | GDS, LEF abstract, netlist, slow and fast timing models and SPEF, and the SDC of each mode, for the A0 and B0 steppings, from their routed folders (`A0_BUILD`, `B0_BUILD`) |
+| `make handoff_bad` | the view constraints' driving-cell skip on an SDC without driving cells (`tests/cases/`), which must stop the view |
 | `make pin_table` | `doc/pin_order.csv` from the routed DEF |
 | `make mem_views` | the memory views generated afresh in `build/mem/views`, which the sign-off compares with the committed ones |
 | `make signoff` | every stage, the whole sign-off of A0 and B0 and every own check (outside CI) |
