@@ -290,49 +290,163 @@ flush $out
 # Routes of the changed nets
 # ==================================================================
 
-global_route -end_incremental
-
 # The router can stop on a pin without an access point on a net that
 # was not touched (DRT-1231); that net's wire is taken up as well and
 # the route is run again
-set tries 0
-while {[catch {detailed_route -output_drc $build/reports/b0_route_drc.rpt -verbose 1} message]} {
-  if {![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name] || [incr tries] > 5} {
-    error $message
+proc route_changes {} {
+  global build out
+  set block [ord::get_db_block]
+  global_route -end_incremental
+  set tries 0
+  while {[catch {detailed_route -output_drc $build/reports/b0_route_drc.rpt -verbose 1} message]} {
+    if {![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name] || [incr tries] > 5} {
+      error $message
+    }
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    puts $out "detailed route stopped at $inst_name/$pin_name, net [$net getName] routed again"
+    unroute $net
   }
-  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-  puts $out "detailed route stopped at $inst_name/$pin_name, net [$net getName] routed again"
-  unroute $net
 }
 
 # ==================================================================
-# Fill and checks
-# ==================================================================
-
-filler_placement $env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-drt::check_drc -output_file $build/reports/b0_drc.rpt
-set handle  [open $build/reports/b0_drc.rpt]
-set markers [regexp -all -line {^\s*violation type} [read $handle]]
-close $handle
-puts $out [format "%-28s %8d" "router DRC markers" $markers]
-
-# ==================================================================
-# Final checkpoint
+# Fill, checks, checkpoint and extraction
 # ==================================================================
 
 # The DEF is written before extraction, as in A0's finish
-save_checkpoint 6_final
-write_verilog -remove_cells [concat $env(TAP_CELL) $env(FILL_CELLS)] $build/6_final.v
+proc finish_changes {} {
+  global build out env
+  filler_placement $env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
 
-extract_parasitics -ext_model_file $env(KIT)/rcx_patterns.rules
-write_spef $build/6_final.spef
-foreach corner $env(CORNERS) {
-  read_spef -corner $corner $build/6_final.spef
+  drt::check_drc -output_file $build/reports/b0_drc.rpt
+  set handle  [open $build/reports/b0_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+  puts $out [format "%-28s %8d" "router DRC markers" $markers]
+
+  save_checkpoint 6_final
+  write_verilog -remove_cells [concat $env(TAP_CELL) $env(FILL_CELLS)] $build/6_final.v
+
+  extract_parasitics -ext_model_file $env(KIT)/rcx_patterns.rules
+  write_spef $build/6_final.spef
+  foreach corner $env(CORNERS) {
+    read_spef -corner $corner $build/6_final.spef
+  }
 }
 
+route_changes
+finish_changes
 puts $out ""
 write_misses $out B0 "B0, extracted" $env(ECO_HOLD_MARGIN)
+
+# ==================================================================
+# Transition on the extracted wires
+# ==================================================================
+
+# repair_design sizes the buffers it adds on estimated wires, and one can
+# get a longer route than it expected (121 ps on R12). Each added buffer
+# that drives a data pin over the limit takes the next size of its kind,
+# and its nets are routed again. A0's cells stay as they are.
+proc data_slew_drivers {file} {
+  global start_cells
+  set drivers {}
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    if {[string match */SE $pin_name] || [string match scan_enable* $pin_name]} continue
+    set slash [string last / $pin_name]
+    set inst  [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set net   [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    set cell  {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set cell [[$term getInst] getName]
+      }
+    }
+    if {$cell eq ""} {
+      lappend drivers [list $pin_name {} port]
+      continue
+    }
+    lappend drivers [list $pin_name $cell [expr {[dict exists $start_cells $cell] ? "A0" : "added"}]]
+  }
+  close $handle
+  return $drivers
+}
+
+proc next_buffer {master} {
+  global env
+  if {![regexp {^(BUFx[0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} $master -> size flavor]} {
+    return {}
+  }
+  set index [lsearch -exact $env(ECO_SLEW_SIZES) $size]
+  if {$index < 0 || $index + 1 >= [llength $env(ECO_SLEW_SIZES)]} {
+    return {}
+  }
+  return [lindex $env(ECO_SLEW_SIZES) [expr {$index + 1}]]_$flavor
+}
+
+set round 0
+while {[dict get [slew_misses $build/reports/b0_slew_B0.txt] data] > 0 && [incr round] <= $env(ECO_SLEW_ROUNDS)} {
+  set resized {}
+  foreach item [data_slew_drivers $build/reports/b0_slew_B0.txt] {
+    lassign $item pin_name cell kind
+    if {$cell in $resized} {
+      continue
+    }
+    if {$kind ne "added"} {
+      puts $out [format "transition round %d: %-34s driven by %s cell %s, left" $round $pin_name $kind $cell]
+      continue
+    }
+    set master [[[$block findInst $cell] getMaster] getName]
+    set larger [next_buffer $master]
+    if {$larger eq ""} {
+      puts $out [format "transition round %d: %-34s driven by %s %s, no larger size" $round $pin_name $cell $master]
+      continue
+    }
+    lappend resized $cell
+    lappend resizes [list $cell $master $larger]
+    puts $out [format "transition round %d: %-34s %s %s as %s" $round $pin_name $cell $master $larger]
+  }
+  if {[llength $resized] == 0} {
+    break
+  }
+
+  # Only the resized cells may move while they are legalized
+  remove_fillers
+  global_route -start_incremental
+  foreach item $resizes {
+    lassign $item cell master larger
+    [$block findInst $cell] swapMaster [[ord::get_db] findMaster $larger]
+  }
+  set resizes {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getName] ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set nets 0
+  foreach cell $resized {
+    foreach pin [[$block findInst $cell] getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        unroute $net
+        incr nets
+      }
+    }
+  }
+  puts $out [format "%-28s %8d" "buffers resized" [llength $resized]]
+  puts $out [format "%-28s %8d" "nets routed again" $nets]
+  route_changes
+  finish_changes
+  puts $out ""
+  write_misses $out B0 "B0 after transition round $round, extracted" $env(ECO_HOLD_MARGIN)
+}
 close $out
