@@ -53,10 +53,11 @@ own folder (section 11).
      - ``pin_order.csv``
      - routed DEF, by ``scripts/pin_table.py``
 
-Figures marked R11 come from the routed run R11 of the A0 stepping, and
-figures marked r11_full from the whole sign-off run of that name on it. The
-views and model figures of both steppings come from ``make handoff`` on R11.
-The B0 stepping is ``make eco`` on R11 (section 9).
+Figures marked R12 come from the routed run R12 of the A0 stepping, and
+figures marked r12_a0 and r12_b0 from the whole sign-off runs of A0 and B0
+that ``make signoff`` made on it. The views and model figures of both
+steppings come from ``make handoff`` on R12. The B0 stepping is ``make eco``
+on R12 (section 9).
 
 2 Clocks
 ========
@@ -65,7 +66,7 @@ The B0 stepping is ``make eco`` on R11 (section 9).
 --------
 
 The tile has two clock pins, and both enter on the south edge within 12 um
-of the southwest corner (R11). ``ctl_clk`` is the chip clock unit's
+of the southwest corner (R12). ``ctl_clk`` is the chip clock unit's
 divide-by-two of ``clk``, so neither clock is asynchronous to the other. The clocks are
 listed below.
 
@@ -122,11 +123,11 @@ resulting uncertainties are shown below.
 -------------
 
 The insertion delay of each clock from its pin to the registers and memory
-clock pins is shown below for each corner (R11, routed design with
+clock pins is shown below for each corner (R12, routed design with
 extracted wires). ``ctl_clk`` is padded to match the DMA engine's insertion
 of 450 ps at the slow corner, within 30 ps. The DMA engine's fast-corner
 insertion is not given to the tile, so the chip must compare it with the
-259.4 ps below. The two trees are built
+261.5 ps below. The two trees are built
 to different targets, and the tile's timing includes the difference.
 
 .. list-table::
@@ -142,40 +143,40 @@ to different targets, and the tile's timing includes the difference.
      - Against target
    * - ``clk``
      - slow
-     - 334.3
-     - 315.1
-     - 369.7
-     - 54.6
+     - 323.8
+     - 303.3
+     - 352.3
+     - 49.1
      - at most 380 ps met, 60 ps skew met
    * - ``clk``
      - fast
-     - 211.9
-     - 198.5
-     - 237.6
-     - 39.2
+     - 208.0
+     - 193.5
+     - 231.2
+     - 37.7
      - 60 ps skew met
    * - ``ctl_clk``
      - slow
-     - 444.8
-     - 441.7
-     - 447.6
-     - 5.9
+     - 447.0
+     - 444.4
+     - 449.2
+     - 4.9
      - 450 ps within 30 ps met
    * - ``ctl_clk``
      - fast
-     - 259.4
-     - 257.8
-     - 262.1
-     - 4.3
+     - 261.5
+     - 260.6
+     - 263.5
+     - 2.9
      - 60 ps skew met
 
 ``clk`` has 28,571 register sinks and 47 memory clock pins, and ``ctl_clk``
-has 133 register sinks (R11). Each memory clock pin is driven by a buffer of
+has 133 register sinks (R12). Each memory clock pin is driven by a buffer of
 its own beside the pin. The timing models carry these insertions as their
 clock tree paths, so a port's setup and hold in a model are counted at the
 tile's pin. An input of the AXI4-Lite slave, for example, must be held for
-up to 392 ps after the ``ctl_clk`` edge at the pin at the slow corner and
-up to 241 ps at the fast corner (A0 models, R11).
+up to 388 ps after the ``ctl_clk`` edge at the pin at the slow corner and
+up to 240 ps at the fast corner (A0 models, R12).
 
 3 Resets
 ========
@@ -247,7 +248,7 @@ new buffers.
 The pins of each interface share one edge. Signals use M1 to M7. Pins stand
 on M4 and M6 on the west and east edges and on M5 on the north and south
 edges. The groups are shown below, with their span along the edge counted
-from its south or west end (R11).
+from its south or west end (R12).
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +326,7 @@ Counted from the clock edge at the tile's clock pin, the outside share is
 therefore the budget plus the tile's mean insertion (section 2.3).
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output is loaded
 with 5 fF. The budgets and the worst slack of each group are shown below
-(R11, A0, ``func`` mode, both corners timed together as in the flow, from
+(R12, A0, ``func`` mode, both corners timed together as in the flow, from
 the port report that ``make handoff`` writes beside the mode constraints).
 
 .. list-table::
@@ -341,57 +342,57 @@ the port report that ``make handoff`` writes beside the mode constraints).
    * - ``rx_`` inputs
      - ``clk``
      - 300
-     - 52.8
-     - 5.5
-     - 24.3
+     - 21.5
+     - 7.8
+     - 29.3
    * - ``rx_tready``
      - ``clk``
      - 300
-     - 172.0
-     - 65.6
-     - 139.3
+     - 127.2
+     - 101.1
+     - 193.3
    * - ``wr0_ready``, ``wr1_ready``
      - ``clk``
      - 330
-     - 73.7
-     - 16.4
-     - 41.6
+     - 59.1
+     - 18.0
+     - 41.4
    * - ``wr0_``, ``wr1_`` outputs
      - ``clk``
      - 370
-     - 100.8
-     - 38.6
-     - 92.4
+     - 90.4
+     - 20.4
+     - 59.9
    * - ``rfl_`` inputs and ``cpl_ready``
      - ``clk``
      - 400
-     - 40.7
-     - 9.3
-     - 29.8
+     - 23.6
+     - 11.4
+     - 47.1
    * - ``rfl_ready`` and ``cpl_`` outputs
      - ``clk``
      - 400
-     - 79.5
-     - 40.6
-     - 90.4
+     - 87.6
+     - 33.6
+     - 84.2
    * - ``csr_`` inputs
      - ``ctl_clk``
      - 670
-     - 127.5
-     - 11.6
-     - 46.1
+     - 131.4
+     - 12.7
+     - 46.5
    * - ``csr_`` outputs
      - ``ctl_clk``
      - 670
-     - 555.0
-     - 54.3
-     - 122.7
+     - 571.4
+     - 54.5
+     - 122.4
    * - ``scan_en``, ``scan_in``
      - ``clk``
      - 370.4 (50%)
-     - 117.8
-     - 5.8
-     - 46.1
+     - 97.2
+     - 12.5
+     - 49.3
 
 In ``shift`` every port gets 30% of the 10 ns period outside the tile, and
 every group has over 6.3 ns of setup slack. The sign-off, which times one
@@ -411,7 +412,7 @@ square pitch, and the ``VSS`` array is offset from the ``VDD`` array by
 20 um in x and in y. Every bump lands on a pad of 16 x 16 um on the Pad
 layer, which stands through V9 arrays on the three 1.6 um M9 straps of its
 rail that run under it. The pad centres are shown below, measured from the
-die's southwest corner (R11).
+die's southwest corner (R12).
 
 .. list-table::
    :header-rows: 1
@@ -570,7 +571,7 @@ The tile has 16 scan chains between ``scan_in[15:0]`` and ``scan_out[15:0]``,
 with ``scan_en`` high in shift. Shift runs at 100 MHz with ``clk`` and
 ``ctl_clk`` driven in phase from the tester clock. The scan ports stand on
 the south edge beside the clocks. Outside shift each ``scan_out`` is held
-low by a gate on ``scan_en``. The chains are shown below (R11, traced on
+low by a gate on ``scan_en``. The chains are shown below (R12, traced on
 the routed DEF).
 
 .. list-table::
@@ -582,15 +583,15 @@ the routed DEF).
    * - Chains
      - 16, of 1,794 scan flops each, 28,704 in all
    * - Clock changes
-     - one, in chain 0, from ``clk`` to ``ctl_clk`` flops through a lockup
-       latch that opens on ``clk``'s falling edge
+     - one each in chains 0 and 1, from ``clk`` to ``ctl_clk`` flops
+       through a lockup latch that opens on ``clk``'s falling edge
    * - Inverting chains
      - none, every chain gives its input at ``scan_out`` as shifted in
    * - Shift simulation
      - not yet run on R11 (R10: 1,799 bits through every chain of the
        placed netlist, no mismatch)
    * - ``scan_en``
-     - a tree of 2,713 buffers in 15 levels over 29,958 enable pins
+     - a tree of 2,683 buffers in 16 levels over 29,958 enable pins
    * - Timing in shift
      - both clocks at 10 ns, 30% of the period outside the tile
    * - Timing of ``scan_en`` and ``scan_in`` in ``func``
@@ -659,7 +660,8 @@ that read A0's, so each input arc starts at the pin and the chip's own
 drivers apply. ``scan_en`` has no arc in the models, because ``func`` holds
 it low, and ``scan_out`` is held low behind its gate.
 
-The figures of the models are shown below (R11). Setup and hold are the
+The figures of the models are shown below (R12, read from the models by
+``scripts/lib_figures.py``). Setup and hold are the
 ranges over each group's pins and the input transitions of the tables,
 counted from the clock edge at the tile's pin.
 
@@ -673,35 +675,35 @@ counted from the clock edge at the tile's pin.
      - B0, slow
      - B0, fast
    * - Least ``clk`` period (ps)
-     - 723.5
-     - 529.7
-     - 724.0
-     - 529.7
+     - 724.1
+     - 529.1
+     - 723.8
+     - 529.2
    * - ``clk`` tree path, early to late (ps)
-     - 298.6 to 417.6
-     - 188.0 to 275.6
-     - 298.7 to 411.6
-     - 188.1 to 271.0
+     - 287.7 to 403.9
+     - 185.3 to 272.3
+     - 287.7 to 397.8
+     - 185.3 to 267.7
    * - ``ctl_clk`` tree path, early to late (ps)
-     - 431.8 to 548.4
-     - 253.3 to 294.1
-     - 431.8 to 543.0
-     - 253.3 to 289.9
+     - 434.6 to 548.6
+     - 255.7 to 295.3
+     - 434.6 to 543.3
+     - 255.7 to 291.1
    * - ``rx_tdata`` setup (ps)
-     - -197.4 to -48.9
-     - -142.7 to -66.0
-     - -184.8 to -56.8
-     - -137.8 to -69.7
+     - -191.3 to -1.7
+     - -137.0 to -36.0
+     - -168.6 to -13.6
+     - -125.8 to -43.2
    * - ``rx_tdata`` hold (ps)
-     - 146.6 to 297.0
-     - 124.0 to 197.1
-     - 153.8 to 284.0
-     - 127.3 to 190.9
+     - 110.7 to 287.0
+     - 103.3 to 191.9
+     - 117.8 to 261.6
+     - 106.6 to 179.9
    * - ``csr_wdata`` hold (ps)
-     - 307.2 to 391.8
-     - 192.6 to 240.6
-     - 287.0 to 361.3
-     - 182.9 to 226.0
+     - 303.7 to 387.2
+     - 192.5 to 239.9
+     - 284.2 to 383.0
+     - 184.0 to 238.3
 
 The kit's extraction rules hold one model, so the two SPEF files carry the
 same wire values and the corners differ in their cell libraries only. The
@@ -753,35 +755,35 @@ frozen. The differences are shown below.
 
 B0 is handed off with the same views as A0, and its abstract is the same
 file as A0's. Its figures are shown below, from the ECO's own report on a
-fresh extraction and from the ECO check against A0's routed DEF (R11).
+fresh extraction and from the ECO check against A0's routed DEF (R12).
 
 .. list-table::
    :header-rows: 1
    :widths: 44 26 30
 
    * - Figure
-     - B0 of R11
+     - B0 of R12
      - Bound
-   * - Cells added, of A0's 133,550 instances
-     - 4,379 (3.28%)
+   * - Cells added, of A0's 129,583 instances
+     - 4,264 (3.29%)
      - under 4%
    * - Cells moved or resized
-     - 2 (0.00%), scan enable buffers
+     - 1 (0.00%), a scan enable buffer
      - under 3%
    * - Flops added, memories moved
      - none
      - none
    * - Hold buffers of A0 and B0, of standard-cell area
-     - 10,771, 3.70%
+     - 8,786, 3.00%
      - under 7%
    * - Setup, slow corner (ps)
-     - +16.7
+     - +12.2
      - 0 or more
    * - Hold, fast corner, 10 ps uncertainty (ps)
-     - +9.5
+     - +9.0
      - 0 or more
    * - Pins over the 120 ps transition limit
-     - none, worst 106.2 ps on a scan enable leaf
+     - none, after one round that gave an added buffer the next size
      - none
    * - Pin table
      - equal to A0's

@@ -64,6 +64,9 @@ expect_failure handoff_driving_cell "calls none of set_driving_cell" \
 expect_failure lib_figures_no_period "not found: clk minimum_period" \
   python3 scripts/lib_figures.py tests/cases/lib_no_period.lib
 
+expect_failure bump_current_unfed "1 VDD pads have no M9 cut in the map" \
+  python3 scripts/bump_current.py tests/cases/bump_current_unfed/pads.def tests/cases/bump_current_unfed --nets VDD
+
 expect_failure check_eco_flop "FAIL  added_flops               1" \
   python3 scripts/check_eco.py tests/cases/eco_a0.def tests/cases/eco_b0_bad.def \
   --lef "$cell_lef" --lef "${cell_lef/_R_/_L_}" --lef "${cell_lef/_R_/_SL_}" \
