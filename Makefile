@@ -244,7 +244,7 @@ handoff_bad:
 	HANDOFF_SDC=tests/cases/handoff_no_driving_cell.sdc $(PNR_RUN) handoff/read_mode_bad.tcl
 
 # The committed pin table, written again from the routed A0 design
-PIN_RUN ?= R11
+PIN_RUN ?= R12
 
 pin_table: $(BUILD)/6_final.def
 	python3 scripts/pin_table.py $< --run $(PIN_RUN) -o doc/pin_order.csv
