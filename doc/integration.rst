@@ -396,10 +396,11 @@ the port report that ``make handoff`` writes beside the mode constraints).
 
 In ``shift`` every port gets 30% of the 10 ns period outside the tile, and
 every group has over 6.3 ns of setup slack. The sign-off, which times one
-corner at a time, reads the worst hold slack in both modes as +3.1 ps at
-the fast corner, from ``rx_tdata[144]`` to the ingress registers
-(r11_full), the same end and slack as the flow. Its slack and electrical
-checks pass in both modes at every corner.
+corner at a time, reads the worst hold slack in both modes as +4.4 ps at
+the fast corner, on a scan input inside a Toeplitz unit, and the worst port
+setup slack as +132.7 ps, to ``wr1_addr[10]`` (r12_a0). The flow reads the
+same hold slack. The sign-off's slack and electrical checks pass in both
+modes at every corner.
 
 5 Power
 =======
@@ -440,11 +441,12 @@ core.
 5.2 Supply current
 ------------------
 
-The supply current of each rail is shown below (r11_full). It comes from
+The supply current of each rail is shown below (r12_a0). It comes from
 the sign-off power analysis at the typical corner (0.7 V), with the activity
 of the testbench's workload run and with each memory's allowance for IR drop
 added (section 5.4). The current of each bump is the sum over the V9 cuts
-under its pad, from the current map of the sign-off's IR analysis.
+under its pad, from the current map of the sign-off's IR analysis, as
+``scripts/bump_current.py`` sums it.
 
 .. list-table::
    :header-rows: 1
@@ -457,19 +459,19 @@ under its pad, from the current map of the sign-off's IR analysis.
      - Mean bump (mA)
      - Most bump (mA)
    * - ``VDD``
-     - 160.4
-     - 229.1
-     - 0.38
+     - 160.3
+     - 229.0
+     - 0.41
      - 4.09
-     - 7.17
+     - 7.22
    * - ``VSS``
-     - 160.4
-     - 229.1
-     - 2.82
-     - 5.46
-     - 10.97
+     - 160.3
+     - 229.0
+     - 2.32
+     - 5.45
+     - 11.22
 
-Without the memory allowances the workload draws 99.8 mW, or 143 mA a rail.
+Without the memory allowances the workload draws 99.7 mW, or 142 mA a rail.
 The specification's estimate was about 115 mW and 183 mA a rail. The most
 loaded bumps are the ``VDD`` bump at (168.709, 254.440) and the ``VSS`` bump
 at (188.709, 274.440), both below the north edge. The ``VDD`` bump at the
@@ -482,7 +484,7 @@ mesh feeds its surroundings from the bumps further in.
 The tile is one level, so the whole static drop limit of 3% of the supply
 on each rail belongs to it, counted from its bump pads. The drop in the
 package and in the chip's supply above the pads is not part of this limit.
-The measured drop is shown below (r11_full, at 0.7 V, each pad fed at nine
+The measured drop is shown below (r12_a0, at 0.7 V, each pad fed at nine
 points on the Pad layer).
 
 .. list-table::
@@ -494,23 +496,23 @@ points on the Pad layer).
      - Drop (mV)
      - Worst point
    * - ``VDD``
-     - 1.19
-     - 8.36
-     - top row of cells at the north edge (186.570, 306.450)
+     - 0.98
+     - 6.89
+     - a clock leaf buffer below the north bump rows (188.514, 248.130)
    * - ``VSS``
-     - 1.36
-     - 9.55
-     - top row of cells at the north edge (186.570, 306.720)
+     - 1.16
+     - 8.13
+     - top row of cells at the north edge (186.732, 306.180)
 
 Both rails meet the 3% limit, and the tile uses under half of it. The
 current density in the grid is not judged, because the kit gives no
 limits. The largest current in one segment of the maps is 0.79 mA on
-``VDD`` and 1.18 mA on ``VSS``.
+``VDD`` and 1.16 mA on ``VSS``.
 
 5.4 Memory power
 ----------------
 
-Each memory kind has two figures, shown below per instance (r11_full,
+Each memory kind has two figures, shown below per instance (r12_a0,
 typical corner, 0.7 V). The workload figure is the power of the testbench's
 workload run through the memory's Liberty view. The IR figure is what the
 sign-off's IR analysis used, namely the workload figure plus the fixed
@@ -540,7 +542,7 @@ typical-only view of a placeholder memory.
    * - ``rxe_tp_128x64``
      - 8
      - generated, typical
-     - 0.897 (0.861 to 0.922)
+     - 0.898 (0.863 to 0.922)
      - 1.5
      - 2.397
      - 19.18
@@ -559,7 +561,7 @@ typical-only view of a placeholder memory.
      - 4.367
      - 17.47
 
-The memories draw 29.47 mW in the workload and 90.07 mW by the IR figures.
+The memories draw 29.48 mW in the workload and 90.07 mW by the IR figures.
 The kit's queue-state memory draws six times the 0.6 mW that the
 specification assumed for it, because its view charges 1.345 pJ to every
 edge of its clock, whether it is accessed or not.

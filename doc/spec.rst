@@ -1640,10 +1640,11 @@ Sign-off feeds each rail at nine points on each of its pads, on the Pad
 layer. The static drop limit is 3% of the supply on each rail, which is
 21 mV at the 0.7 V of the typical corner, where sign-off judges it. The tile
 is one level, so the whole of that limit belongs to it. In the sign-off's
-workload run of R11 the tile draws 160.4 mW, 90.1 mW of it in the macros,
-which is 229 mA a rail and 2.1 W/mm2 over the core. Its drop is 1.19% on
-``VDD`` and 1.36% on ``VSS``, worst in the top row of cells at the north
-edge (whole sign-off run of R11).
+workload run of R12 the tile draws 160.3 mW, 90.1 mW of it in the macros,
+which is 229 mA a rail and 2.1 W/mm2 over the core. Its drop is 0.98% on
+``VDD`` and 1.16% on ``VSS``, worst below the north bump rows and in the
+top row of cells at the north edge (whole sign-off of R12 by ``make
+signoff``).
 
 11 Scan
 =======
