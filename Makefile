@@ -451,8 +451,10 @@ $(REPORTS)/6_final_integrity.txt: $(BUILD)/6_final.odb flow/integrity.tcl $(SDC_
 
 # The sign-off feed points against the bump pads of the routed design,
 # and a copy with one point moved, which must differ
+# B0 keeps A0's bump pads, so both configurations are checked against A0's DEF
 check_sources: $(BUILD)/6_final.odb
 	python3 scripts/bump_sources.py $(BUILD)/6_final.def --check signoff/$(DESIGN).toml
+	python3 scripts/bump_sources.py $(BUILD)/6_final.def --check signoff/$(DESIGN)_b0.toml
 	@if python3 scripts/bump_sources.py $(BUILD)/6_final.def --check tests/cases/power_sources_stale.toml; then \
 	  echo "check_sources: the moved feed point was not found"; exit 1; \
 	else echo "check_sources: the moved feed point was found"; fi

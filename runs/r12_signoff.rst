@@ -1,0 +1,139 @@
+..
+   ------------------------------------------------------------------
+   r12_signoff.rst    run R12, make signoff and the B0 stepping
+   ------------------------------------------------------------------
+
+==========================================
+R12: make signoff from a clean checkout
+==========================================
+
+1 Scope
+=======
+
+Run R12 is R11 with one change in global placement. The timing-driven
+placer keeps none of the buffers and sizes of its early timing passes, and
+the target density is 0.60 (trial R11d, record of run R11c, section 4). The
+RTL is that of commit e19c8cb, the outline that of the freeze. R12 was made
+by ``make signoff`` in a fresh clone of commit 42c508f, with an empty HOME,
+at ``THREADS`` = 8 and ``SIGNOFF_JOBS`` = 6. The run rebuilt every stage
+from synthesis, ran the whole sign-off of A0 (run ``r12_a0``), made B0 by
+``make eco``, proved it against A0, ran the whole sign-off of B0 (run
+``r12_b0``) and then every own check.
+
+While the A0 sign-off ran, the B0 ECO's first output left one data pin at
+121.05 ps against the 120 ps limit, behind a BUFx2 that repair_design had
+added and judged on estimated wires. The ECO gained a round on the
+extracted wires that gives such a buffer the next size (commit 17b2d46),
+and that commit was pulled into the clone before ``make signoff`` reached
+its ECO step. The A0 stages and the A0 sign-off read no file that the pull
+changed. B0 is therefore the ECO of commit 17b2d46 on the A0 of commit
+42c508f.
+
+2 A0 figures
+============
+
+The table below compares R12 with R11. Flow figures come from the routed
+summary and report, sign-off figures from ``r12_a0`` and ``r11_full``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R11
+     - R12
+   * - Cells, synthesized / placed / routed
+     - 103,265 / 125,571 / 133,503
+     - 103,265 / 122,015 / 129,536
+   * - Placed setup, slow (ps)
+     - +32.2
+     - -12.4, one path (``cpl_ready``)
+   * - Routed setup, slow, flow / sign-off (ps)
+     - +11.0 / +27.4
+     - +22.0 / +23.7
+   * - Routed hold, fast, flow / sign-off (ps)
+     - +3.1 / +3.1
+     - +4.4 / +4.4
+   * - Global-route overflow (tracks)
+     - 45
+     - 354
+   * - Router DRC markers, antennas
+     - 0, 0
+     - 0, 0
+   * - Utilization, aspect
+     - 63.05%, 1.203
+     - 62.80%, 1.203
+   * - clk insertion and skew, slow (ps)
+     - 334.3, 54.6
+     - 323.8, 49.1
+   * - clk insertion and skew, fast (ps)
+     - 211.9, 39.2
+     - 208.0, 37.7
+   * - ctl_clk insertion, slow / fast (ps)
+     - 444.8 / 259.4
+     - 447.0 / 261.5
+   * - SLVT share
+     - 10.77%
+     - 14.12%
+   * - Hold buffers, of cell area
+     - 6,407, 2.29%
+     - 4,541, 1.60%
+   * - Static drop, VDD / VSS (sign-off)
+     - 1.19% / 1.36%
+     - 0.98% / 1.16%
+   * - Power, of it memories (sign-off, mW)
+     - 160.4, 90.1
+     - 160.3, 90.1
+   * - Scan chains
+     - 16 of 1,794 flops, one lockup latch
+     - 16 of 1,794 flops, two lockup latches
+
+The placed report misses by 12.4 ps on one input path (``cpl_ready`` to
+``u_cpl.packets_done[0]``, 427 um of wire), which the repair after the tree
+closes. Global routing reports 354 tracks of overflow on 345 gcell edges,
+which detailed routing cleared. The SLVT share rose because the placement
+now buffers the finished placement instead of keeping the early passes'
+cells, and setup repair after the tree swaps more cells to SLVT. It is well
+under the 28% limit.
+
+3 A0 sign-off
+=============
+
+The whole sign-off of A0 (``signoff run signoff/rxe.toml -j 6 --record``)
+took 4,202 s and ended as shown below.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1159 s
+   PASS  ir           2 of 2 items passed, 2766 s
+   PASS  drc          3 of 3 items passed, 3953 s
+   PASS  mutants      2 of 2 items passed, 4192 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rxe: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+The lock check had nothing to compare in the clone, because the locked
+copy of the limits is found beside the project folder, not in the clone.
+A separate ``signoff run signoff/rxe.toml --only lock`` in the project's
+own checkout passed it (2 of 2 items). The worst items read as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r12_a0
+   * - setup/func/SS
+     - +23.7 ps, Toeplitz ``pair_high[62]`` to ``sum[31]`` of lane 0
+   * - hold/func/FF, hold/shift/FF
+     - +4.4 ps, Toeplitz ``chunk_high[160]`` to the scan input of
+       ``chunk_low[162]`` of lane 1
+   * - slew/func/SS
+     - 137.2 ps against 160, at ``rebuffer117418/A``
+   * - drop/VDD, drop/VSS
+     - 0.98% at a clock leaf buffer, 1.16% in the top row of cells
+   * - clock slew, port skew (clk, SS)
+     - 42.3 ps against 60, 21.5 ps against 37.0
+
+The mutant draw left the three survivors listed in the README
+(``rxe_commit.sv:916``, ``rxe_qsel.sv:277`` and ``rxe_qsel.sv:202``).
+Its figures are the rows of ``runs/signoff.csv`` under ``rxe``, written by
+the run's ``--record``.
