@@ -590,8 +590,8 @@ the routed DEF).
    * - Inverting chains
      - none, every chain gives its input at ``scan_out`` as shifted in
    * - Shift simulation
-     - not yet run on R11 (R10: 1,799 bits through every chain of the
-       placed netlist, no mismatch)
+     - 1,802 bits through every chain of the placed netlist, no mismatch
+       (R12)
    * - ``scan_en``
      - a tree of 2,683 buffers in 16 levels over 29,958 enable pins
    * - Timing in shift
@@ -797,10 +797,8 @@ that were run on B0 are given in the README.
 10 Known limitations
 ====================
 
-The following items are open at R11. Those of the sign-off are listed in
-the project's open items with their causes.
+The following items are open at R12.
 
-- The routed utilization is 63.05% against the target of 61 to 63% (R11).
 - A burst of minimum-size frames into one bank starts at 88.8% of the
   two-lane rate, because commit asks for bubbles from its first stored entry
   on (Zavijava-RXE Specification, section 6.4). Traffic spread over the four
@@ -814,7 +812,6 @@ the project's open items with their causes.
   the netlist, the SPEF files and ``rxe_shift.sdc``.
 - The timing models have not been compared with flat timing of the tile at
   the chip.
-- The shift simulation of the chains has not been run on R11.
 - The whole sign-off has not been run on the B0 stepping (section 9).
 
 11 Rebuilding

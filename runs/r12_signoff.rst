@@ -137,3 +137,82 @@ The mutant draw left the three survivors listed in the README
 (``rxe_commit.sv:916``, ``rxe_qsel.sv:277`` and ``rxe_qsel.sv:202``).
 Its figures are the rows of ``runs/signoff.csv`` under ``rxe``, written by
 the run's ``--record``.
+
+4 B0 ECO
+========
+
+``make eco`` read R12's routed database and the parasitics of ``r12_a0``.
+Its report reads as follows (hold margin 8 ps over the 10 ps uncertainty,
+data nets aimed 10% under 120 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0, sign-off parasitics
+     - B0, extracted
+     - B0 after the transition round
+   * - Setup, slow (ps)
+     - +14.0
+     - +12.2
+     - +12.2
+   * - Hold, fast, 10 ps uncertainty (ps)
+     - -0.6, 8 ends under 0
+     - +9.0
+     - +9.0
+   * - Hold ends under 8 ps (input, scan, memory, register)
+     - 5, 1,088, 14, 17
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - Pins over 120 ps (scan enable, data)
+     - 2, 10
+     - 0, 1
+     - 0, 0
+
+The scan-enable driver ``scan_enable_2_85`` took a BUFx6f, and
+``scan_enable_1_342``, still at 124.5 ps as a BUFx12f, was copied onto its
+own input with 10 of its loads. The ECO added 4,264 cells, resized one and
+routed 8,387 nets again, with no router DRC marker. The transition round
+gave the added buffer ``load_slew145039`` a BUFx3 in place of a BUFx2 and
+routed its two nets again. The ECO check against A0's DEF reads 3.29%
+added, 0.00% moved or resized, no added flop, no moved memory, hold buffers
+of A0 and B0 at 3.00% of the standard-cell area and SLVT at 13.67%, all
+within their bounds. ``make equiv_b0`` proved B0's netlist equivalent to
+A0's.
+
+5 B0 sign-off
+=============
+
+The first whole sign-off of B0, made by ``make signoff``, gave SIGNOFF FAIL
+on two checks. The ir check could not run, because the B0 configuration
+still held the M9 feed points of R10, which lie on no wire of the Pad-layer
+grid (``power.sources: ['M9', 58.66, 8.66] lies on no wire of VDD``). The
+frozen check failed on its exception ``scan_enable_*``, which matched no
+change. Every other check passed, with +23.6 ps of setup and +8.3 ps of
+hold at 10 ps uncertainty. The feed points were generated again from the
+routed pads, the own feed-point check now covers the B0 configuration too,
+and the exception was removed (commit 3accc18). The whole sign-off of B0
+was then run again on the same B0 database, with ``--record``.
+
+6 Own checks
+============
+
+``make signoff`` then ran every own check on R12. Thirteen of its fifteen
+steps passed, among them the planted bad inputs (16 of 16 rejected), the
+floorplan, routed and feed-point checks, the scan chains traced on the
+routed DEF, the routed clock and size targets, the shift simulation (16
+chains, 1,802 bits each), the four-state reset run, the start log and
+buffer walk, and the routed netlist's equivalence with the RTL together
+with the planted fault that it must find. The two that failed were the B0
+sign-off (section 5) and the slack check, which read the placed setup
+estimate of -12.4 ps as not listed. That figure now stands in
+``signoff/pending`` with its cause. The check was not run again in the
+clone.
+
+7 Hand-off views
+================
+
+``make handoff`` built the views of both steppings from R12 and its B0. The
+pin tables of both equal ``doc/pin_order.csv`` (2,187 pins), and the
+abstracts of A0 and B0 are the same file. The port slacks and the model
+figures are in the integration notes, sections 4.2 and 8.

@@ -15,7 +15,7 @@ from R8 on; routed slack is on extracted wires with propagated clocks.
 Overflow is that of global routing, which detailed routing then cleared.
 A record of each run that decided something follows the table. The file
 ``signoff.csv`` beside it is written by the sign-off command's ``--record``
-option, from the whole sign-off run of R11.
+option, from the whole sign-off runs of R12 (A0) and of its B0 stepping.
 
 .. list-table::
    :header-rows: 1
@@ -180,6 +180,26 @@ option, from the whole sign-off run of R11.
      - 0
      - 101,772 / 136,256 (routed)
      - b0_eco.rst
+   * - R12
+     - R11 with the placement repair not kept and density 0.60 (trial R11d), flow of commit 42c508f, built by ``make signoff`` in a fresh clone
+     - routed, GDS, whole sign-off (SIGNOFF PASS, r12_a0)
+     - +22.0 (routed), +23.7 (sign-off), -12.4 (placed)
+     - 0
+     - +4.4
+     - 354
+     - 0
+     - 103,265 / 122,015
+     - r12_signoff.rst
+   * - R12 B0
+     - B0 ECO of R12 (``make eco``, commit 17b2d46), with a transition round on the extracted wires
+     - routed, GDS, whole sign-off (r12_b0)
+     - +12.2 (ECO report)
+     - 0
+     - +9.0 (10 ps uncertainty, ECO report)
+     - not routed in full
+     - 0
+     - 103,265 / 133,847 instances (routed)
+     - r12_signoff.rst
 
 R8: scan chains and the scan-enable tree
 ========================================

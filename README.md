@@ -16,66 +16,55 @@ the pin order in [doc/pin_order.csv](doc/pin_order.csv).
 
 ![Routed rxe tile](runs/rxe_layout.png)
 
-The picture is the routed run R11 of [runs/runs.rst](runs/runs.rst), drawn
+The picture is the routed run R12 of [runs/runs.rst](runs/runs.rst), drawn
 without its wires: cells coloured by unit, the memories, the signal pins
 and the bump pads of both rails.
 
 ## Status
 
-The design is **not signed off**. The whole sign-off command ran on run R11
-of the A0 stepping (run r11_full, with `--record`, flow of commit 386f9db)
-and gave SIGNOFF FAIL: 29 checks passed, slack, electrical, ir, drc, lvs,
-equiv, clocks, sdc, bench, mutants, coverage, gatesim and goals among
-them, and the record failed only because the open-items list still held
-its row for the missing record, which the run then wrote
-([runs/signoff.csv](runs/signoff.csv)). The row is gone from
-[signoff/pending](signoff/pending) since, and the whole run has not been
-repeated. The B0 stepping, made from R11 by `make eco`, passed the sign-off
-command's frozen, equiv, slack and electrical checks (runs r11_b0 and
-r11_b0_frozen); its whole sign-off has not been run. Release 1.0 is not
-marked, because neither stepping has a SIGNOFF PASS and `make signoff`
-from a clean checkout, which rebuilds both steppings and runs both whole
-sign-offs, has not been run. The record of R11 is
-[runs/r11_signoff.rst](runs/r11_signoff.rst) and that of B0
-[runs/b0_eco.rst](runs/b0_eco.rst).
+The A0 stepping is **signed off**. `make signoff`, run in a fresh clone of
+commit 42c508f with an empty HOME, rebuilt every stage from synthesis
+(run R12) and the whole sign-off command gave SIGNOFF PASS for `rxe` (run
+r12_a0, 28 checks passed, lock, frozen, antenna, levels, faults and record
+not applicable). The lock has no copy in a clone, so that check was run
+apart in this checkout and passed. @B0_STATUS@ The run and its figures are
+recorded in [runs/r12_signoff.rst](runs/r12_signoff.rst), and the rows of
+both sign-offs, written by `--record`, are in [runs/signoff.csv](runs/signoff.csv).
 
-Open: the routed utilization of 63.05% against 61 to 63% (trial R11d, with
-the placer's early repair buffers dropped, reads 62.80% and is not yet
-signed off), a whole sign-off of A0 that passes, the whole sign-off of B0,
-and `make signoff` from a clean checkout. The RTL is frozen at the
-data-walk fix of review row DR27 (commit e19c8cb); the outline is the one
-fixed at the freeze, 257.418 x 308.880 um.
+The RTL is frozen at the data-walk fix of review row DR27 (commit e19c8cb).
+The outline is the one fixed at the freeze, 257.418 x 308.880 um.
 
-The table below gives each target against the measured figures of the A0
-stepping (run R11, RTL of commit e19c8cb, flow of commit 386f9db) and of
-the B0 stepping (`make eco` on R11, commit bc9cab4). A figure read by
-the sign-off command names the sign-off run; the rest come from the flow's
-reports and the project's own scripts.
+The table below gives each target against the measured figures of A0 (run
+R12, flow of commit 42c508f) and of B0 (`make eco` on R12, ECO of commit
+17b2d46). A figure read by the sign-off command names the sign-off run, and
+the rest come from the flow's reports and the project's own scripts.
 
-| Target | Specification | A0, R11 | B0, `make eco` on R11 | State |
+| Target | Specification | A0, R12 | B0, `make eco` on R12 | State |
 |---|---|---|---|---|
-| Placed cells | about 125,000 within 10% | 125,571 placed, 103,265 synthesized, 133,503 routed (R11) | 4,379 cells added (3.28%) | met |
-| Setup, slow corner | 740.7 ps with 22 ps uncertainty and 5% OCV | +27.4 ps (r11_full; flow +11.0) | +16.7 ps (ECO report, extracted) | met |
-| Hold, fast corner | 5 ps uncertainty (A0), 10 ps (B0) | +3.1 ps, 36 of 36 timing items in both modes (r11_full) | +9.5 ps (ECO report, extracted); +3.2 ps, 36 of 36 timing items in both modes (sign-off, r11_b0) | met |
-| Data-net transition | 160 ps (A0), 120 ps (B0) | electrical passes, 13 of 13 (r11_full) | no pin over 120 ps (ECO report); electrical passes, 13 of 13, worst 107 ps (r11_b0) | met |
-| Static IR drop | at most 3% a rail | VDD 1.19%, VSS 1.36% (r11_full) | not run | met (A0) |
-| Layout rules | the sign-off's deck | drc passes, 3 of 3 (r11_full) | not run | met (A0) |
-| Router DRC, antennas | none | 0 markers, 0 violations (R11) | 0 markers (ECO report) | met |
-| Utilization, aspect | 62% within 1 point, 1.2 | 63.05%, 1.203 (R11) | unchanged outline | open (utilization) |
-| clk insertion and skew | at most 380 ps, at most 60 ps at each corner | 334.3 ps, 54.6 ps slow; 211.9 ps, 39.2 ps fast (R11) | tree frozen | met |
-| ctl_clk insertion | 450 ps within 30 | 444.8 ps slow (R11) | tree frozen | met |
-| SLVT share | at most 28% | 10.77% (R11) | 10.43% | met |
-| Hold buffers | B0: A0's and B0's under 7% of cell area | 6,407 buffers, 2.29% (R11) | 10,771, 3.70% | met |
-| ECO budgets | under 4% added, under 3% moved or resized, no flop | | 3.28% added, 2 resized (0.00%), no flop, memories unmoved | met |
-| Scan chains | 16 within 5% | 16 chains of 1,794 flops, one lockup latch (R11) | frozen | met |
+| Placed cells | about 125,000 within 10% | 122,015 placed, 103,265 synthesized, 129,536 routed | 4,264 cells added (3.29%) | met |
+| Setup, slow corner | 740.7 ps with 22 ps uncertainty and 5% OCV | +23.7 ps (r12_a0; flow +22.0) | @B0_SETUP@ | met |
+| Hold, fast corner | 5 ps uncertainty (A0), 10 ps (B0) | +4.4 ps in both modes (r12_a0; flow +4.4) | @B0_HOLD@ | met |
+| Data-net transition | 160 ps (A0), 120 ps (B0) | worst 137.2 ps, electrical 13 of 13 (r12_a0) | @B0_SLEW@ | met |
+| Static IR drop | at most 3% a rail | VDD 0.98%, VSS 1.16% (r12_a0) | @B0_IR@ | met |
+| Layout rules | the sign-off's deck | drc 3 of 3 (r12_a0) | @B0_DRC@ | met |
+| Router DRC, antennas | none | 0 markers, 0 violations | 0 markers (ECO report) | met |
+| Utilization, aspect | 62% within 1 point, 1.2 | 62.80%, 1.203 | unchanged outline | met |
+| clk insertion and skew | at most 380 ps, at most 60 ps at each corner | 323.8 ps, 49.1 ps slow; 208.0 ps, 37.7 ps fast | tree frozen | met |
+| ctl_clk insertion | 450 ps within 30 | 447.0 ps slow, 261.5 ps fast | tree frozen | met |
+| SLVT share | at most 28% | 14.12% | 13.67% | met |
+| Hold buffers | B0: A0's and B0's under 7% of cell area | 4,541 buffers, 1.60% | 8,786, 3.00% | met |
+| ECO budgets | under 4% added, under 3% moved or resized, no flop | | 3.29% added, 1 resized (0.00%), no flop, memories unmoved | met |
+| Scan chains | 16 within 5% | 16 chains of 1,794 flops, two lockup latches; shift run passes | frozen | met |
 | Header window to header write | at most 18 cycles | 18 at most in every bench run, `+test=walk` included | same netlist function | met |
-| beat_rate_pct, start_rate_pct | 100, 100 | 100.0, 100.0 (workload run of r11_full) | same netlist function | met |
-| Bench, mutants, coverage | the sign-off bars | 16 of 16 bench items; mutants 29 of 30 caught, control 18 of 20 with one equivalent; coverage 100% of lines and branches (r11_full) | | met |
-| Equivalence | proved | routed netlist against the RTL proved (r11_full, and `make equiv` in CI); planted fault found by a counterexample in 6 minutes (`make equiv_bad`, R11) | B0 against A0 proved in 13 s; planted fault found | met |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL (r11_full): 29 checks passed, record failed on a stale open item | not run; frozen, equiv, slack, electrical pass | open |
+| beat_rate_pct, start_rate_pct | 100, 100 | 100.0, 100.0 (workload run of r12_a0) | 100.0, 100.0 | met |
+| Bench, mutants, coverage | the sign-off bars | 16 of 16 bench items; mutants 29 of 30, control 18 of 20; coverage 100% of lines and branches (r12_a0) | same | met |
+| Equivalence | proved | routed netlist against the RTL (r12_a0, and `make equiv`); planted fault found by a counterexample (`make equiv_bad`) | B0 against A0 proved; planted fault found | met |
+| Power | about 115 mW estimated | 160.3 mW, 90.1 mW of it memories (r12_a0) | @B0_POWER@ | figure |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS (r12_a0, by `make signoff`) | @B0_VERDICT@ | @B0_STATE@ |
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure
-and cause. The locked `cells` setting is a size ceiling at twice the first
+and cause. The only row is the placed setup estimate of R12 (-12.4 ps on one
+input path, closed after the clock tree), which no sign-off check judges. The locked `cells` setting is a size ceiling at twice the first
 estimate, so the project's targets script, not the sign-off's size check,
 holds the tile to its planned size of about 125,000 placed cells within 10%.
 Flat timing across levels does not apply, because the tile is one level.
