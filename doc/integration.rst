@@ -791,8 +791,9 @@ fresh extraction and from the ECO check against A0's routed DEF (R12).
      - equal to A0's
      - equal
 
-B0's netlist is proved equivalent to A0's. The sign-off command's checks
-that were run on B0 are given in the README.
+B0's netlist is proved equivalent to A0's. The whole sign-off of B0 passes
+(r12_b0), with +23.6 ps of setup, +8.3 ps of hold at 10 ps uncertainty and
+a worst data transition of 107.4 ps.
 
 10 Known limitations
 ====================
@@ -812,7 +813,6 @@ The following items are open at R12.
   the netlist, the SPEF files and ``rxe_shift.sdc``.
 - The timing models have not been compared with flat timing of the tile at
   the chip.
-- The whole sign-off has not been run on the B0 stepping (section 9).
 
 11 Rebuilding
 =============

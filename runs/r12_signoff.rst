@@ -216,3 +216,18 @@ clone.
 pin tables of both equal ``doc/pin_order.csv`` (2,187 pins), and the
 abstracts of A0 and B0 are the same file. The port slacks and the model
 figures are in the integration notes, sections 4.2 and 8.
+
+The second whole sign-off of B0 (``signoff run signoff/rxe_b0.toml -j 6
+--record``) took 3,852 s and passed.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 381 s
+   PASS  ir           2 of 2 items passed, 2192 s
+   PASS  drc          3 of 3 items passed, 3725 s
+   SIGNOFF PASS rxe_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+It reads +23.6 ps of setup, +8.3 ps of hold at the fast corner with 10 ps
+uncertainty, a worst data transition of 107.4 ps against 120, a drop of
+0.88% on VDD and 1.16% on VSS, and 160.7 mW. Its rows are those under
+``rxe_b0`` in ``runs/signoff.csv``.

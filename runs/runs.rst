@@ -192,7 +192,7 @@ option, from the whole sign-off runs of R12 (A0) and of its B0 stepping.
      - r12_signoff.rst
    * - R12 B0
      - B0 ECO of R12 (``make eco``, commit 17b2d46), with a transition round on the extracted wires
-     - routed, GDS, whole sign-off (r12_b0)
+     - routed, GDS, whole sign-off (SIGNOFF PASS, r12_b0)
      - +12.2 (ECO report)
      - 0
      - +9.0 (10 ps uncertainty, ECO report)

@@ -5,16 +5,35 @@ rxe,bench_start_rate_mixed_pct,100
 rxe,bench_start_rate_pct,100
 rxe,bench_start_rate_tcp_pct,100
 rxe,bench_start_rate_unsplit_pct,100
-rxe,cell_area_um2,22381.4
+rxe,cell_area_um2,22187.6
 rxe,core_area_um2,77083.5
 rxe,die_area_um2,79511.3
 rxe,excepted_endpoints,8
 rxe,exceptions,4
-rxe,hold_slack_ns,0.003117
+rxe,hold_slack_ns,0.004395
 rxe,max_delays_ns,0.7407
 rxe,period_ns,0.7407
-rxe,power_mw,160.38
-rxe,setup_slack_ns,0.02739
+rxe,power_mw,160.333
+rxe,setup_slack_ns,0.023655
 rxe,synth_cells,103265
-rxe,timed_endpoints,125508
-rxe,wire_length_um,1.36519e+06
+rxe,timed_endpoints,125510
+rxe,wire_length_um,1.4176e+06
+rxe_b0,bench_beat_rate_pct,100
+rxe_b0,bench_cycles,12848
+rxe_b0,bench_start_rate_mixed_pct,100
+rxe_b0,bench_start_rate_pct,100
+rxe_b0,bench_start_rate_tcp_pct,100
+rxe_b0,bench_start_rate_unsplit_pct,100
+rxe_b0,cell_area_um2,22503.4
+rxe_b0,core_area_um2,77083.5
+rxe_b0,die_area_um2,79511.3
+rxe_b0,excepted_endpoints,8
+rxe_b0,exceptions,4
+rxe_b0,hold_slack_ns,0.00832
+rxe_b0,max_delays_ns,0.7407
+rxe_b0,period_ns,0.7407
+rxe_b0,power_mw,160.726
+rxe_b0,setup_slack_ns,0.02363
+rxe_b0,synth_cells,103265
+rxe_b0,timed_endpoints,125510
+rxe_b0,wire_length_um,1.42114e+06

@@ -27,7 +27,7 @@ commit 42c508f with an empty HOME, rebuilt every stage from synthesis
 (run R12) and the whole sign-off command gave SIGNOFF PASS for `rxe` (run
 r12_a0, 28 checks passed, lock, frozen, antenna, levels, faults and record
 not applicable). The lock has no copy in a clone, so that check was run
-apart in this checkout and passed. @B0_STATUS@ The run and its figures are
+apart in this checkout and passed. The B0 stepping is **signed off** too: `make eco` on R12 and the whole sign-off of B0 gave SIGNOFF PASS for `rxe_b0` (run r12_b0, 28 checks passed). Its first sign-off inside `make signoff` failed on stale feed points and an unmatched frozen exception, both in its configuration, and passed once they were corrected (commit 3accc18). Release 1.0 is both steppings at these commits. The run and its figures are
 recorded in [runs/r12_signoff.rst](runs/r12_signoff.rst), and the rows of
 both sign-offs, written by `--record`, are in [runs/signoff.csv](runs/signoff.csv).
 
@@ -42,11 +42,11 @@ the rest come from the flow's reports and the project's own scripts.
 | Target | Specification | A0, R12 | B0, `make eco` on R12 | State |
 |---|---|---|---|---|
 | Placed cells | about 125,000 within 10% | 122,015 placed, 103,265 synthesized, 129,536 routed | 4,264 cells added (3.29%) | met |
-| Setup, slow corner | 740.7 ps with 22 ps uncertainty and 5% OCV | +23.7 ps (r12_a0; flow +22.0) | @B0_SETUP@ | met |
-| Hold, fast corner | 5 ps uncertainty (A0), 10 ps (B0) | +4.4 ps in both modes (r12_a0; flow +4.4) | @B0_HOLD@ | met |
-| Data-net transition | 160 ps (A0), 120 ps (B0) | worst 137.2 ps, electrical 13 of 13 (r12_a0) | @B0_SLEW@ | met |
-| Static IR drop | at most 3% a rail | VDD 0.98%, VSS 1.16% (r12_a0) | @B0_IR@ | met |
-| Layout rules | the sign-off's deck | drc 3 of 3 (r12_a0) | @B0_DRC@ | met |
+| Setup, slow corner | 740.7 ps with 22 ps uncertainty and 5% OCV | +23.7 ps (r12_a0; flow +22.0) | +23.6 ps (r12_b0; ECO report +12.2) | met |
+| Hold, fast corner | 5 ps uncertainty (A0), 10 ps (B0) | +4.4 ps in both modes (r12_a0; flow +4.4) | +8.3 ps in both modes at 10 ps (r12_b0; ECO report +9.0) | met |
+| Data-net transition | 160 ps (A0), 120 ps (B0) | worst 137.2 ps, electrical 13 of 13 (r12_a0) | worst 107.4 ps, no pin over 120 ps (r12_b0) | met |
+| Static IR drop | at most 3% a rail | VDD 0.98%, VSS 1.16% (r12_a0) | VDD 0.88%, VSS 1.16% (r12_b0) | met |
+| Layout rules | the sign-off's deck | drc 3 of 3 (r12_a0) | drc 3 of 3 (r12_b0) | met |
 | Router DRC, antennas | none | 0 markers, 0 violations | 0 markers (ECO report) | met |
 | Utilization, aspect | 62% within 1 point, 1.2 | 62.80%, 1.203 | unchanged outline | met |
 | clk insertion and skew | at most 380 ps, at most 60 ps at each corner | 323.8 ps, 49.1 ps slow; 208.0 ps, 37.7 ps fast | tree frozen | met |
@@ -59,8 +59,10 @@ the rest come from the flow's reports and the project's own scripts.
 | beat_rate_pct, start_rate_pct | 100, 100 | 100.0, 100.0 (workload run of r12_a0) | 100.0, 100.0 | met |
 | Bench, mutants, coverage | the sign-off bars | 16 of 16 bench items; mutants 29 of 30, control 18 of 20; coverage 100% of lines and branches (r12_a0) | same | met |
 | Equivalence | proved | routed netlist against the RTL (r12_a0, and `make equiv`); planted fault found by a counterexample (`make equiv_bad`) | B0 against A0 proved; planted fault found | met |
-| Power | about 115 mW estimated | 160.3 mW, 90.1 mW of it memories (r12_a0) | @B0_POWER@ | figure |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS (r12_a0, by `make signoff`) | @B0_VERDICT@ | @B0_STATE@ |
+| Power | about 115 mW estimated | 160.3 mW, 90.1 mW of it memories (r12_a0) | 160.7 mW (r12_b0) | figure |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS (r12_a0, by `make signoff`) | SIGNOFF PASS (r12_b0) | met |
+
+**Release 1.0**: A0 is R12 of commit 42c508f, B0 is `make eco` of commit 17b2d46 on it with the sign-off configuration of commit 3accc18; both are signed off as above.
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure
 and cause. The only row is the placed setup estimate of R12 (-12.4 ps on one
