@@ -343,6 +343,31 @@ equiv_b0_bad: $(ECO_OUTPUT)/6_final.odb
 	else echo "equiv_b0_bad: expected a counterexample (exit 1) on the faulty copy, got exit $$status"; exit 1; fi
 
 # ==================================================================
+# B1 stepping: bubble rules by functional ECO on the routed B0 design
+# ==================================================================
+
+# B1's RTL and testbench are A0's with the patches of eco/ applied, in a
+# copy under the build folder, so A0 and B0 build from unchanged files
+B1_OUTPUT   ?= $(ECO_INPUT)/b1
+B1_SRC      ?= $(B1_OUTPUT)/src
+B1_PATCHES   = $(sort $(wildcard eco/b1_*.patch))
+B1_COPIED    = $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.sh))
+
+.PHONY: b1_src
+
+b1_src: $(B1_SRC)/rtl/rxe.sv
+
+$(B1_OUTPUT)/stamps/src: FORCE
+	@$(stamp) scripts/b1_src.sh $(B1_PATCHES) $(B1_COPIED) --
+
+$(B1_SRC)/rtl/rxe.sv: $(B1_OUTPUT)/stamps/src
+	bash scripts/b1_src.sh $(B1_SRC)
+
+# The ECO, its proofs and the B1 benches
+-include eco/b1.mk
+-include tb/b1.mk
+
+# ==================================================================
 # Checks
 # ==================================================================
 
