@@ -17,7 +17,7 @@ REPORTS = $(BUILD)/reports
 .PHONY: all synth floorplan pdn scan global_place detail_place place place_timing \
         place_image early early_place model start_log start_log_bad walk walk_bad capacity capacity_bad lanes lanes_bad reset_x equiv equiv_bad scan_shift scan_shift_bad \
         check_floorplan check_chains check_chains_routed check_pending integrity_bad check_sources check_scripts picture \
-        handoff handoff_a0 handoff_b0 handoff_bad pin_table mem_views signoff ci clean FORCE
+        handoff handoff_a0 handoff_b0 handoff_b1 handoff_bad pin_table mem_views signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -221,14 +221,17 @@ check_targets: $(REPORTS)/6_final_summary.json $(REPORTS)/3_3_place_units.txt
 # ==================================================================
 
 # Each stepping's views come from its routed folder, which this target
-# reads but never remakes: A0 is the flow's own, and B0 the folder that
-# the ECO of the routed A0 database writes
+# reads but never remakes: A0 is the flow's own, B0 the folder that the
+# ECO of the routed A0 database writes, and B1 the one that the ECO of
+# the routed B0 database writes
 HANDOFF   ?= $(BUILD)/handoff
-STEPPINGS ?= a0 b0
+STEPPINGS ?= a0 b0 b1
 A0_BUILD  ?= $(BUILD)
 B0_BUILD  ?= $(BUILD)/b0
+B1_BUILD  ?= $(BUILD)/b1
 A0_SDC    ?= $(SDC_FILE)
 B0_SDC    ?= constraints/rxe_b0.sdc
+B1_SDC    ?= constraints/rxe_b0.sdc
 
 handoff: $(foreach step,$(STEPPINGS),handoff_$(step))
 
@@ -237,6 +240,9 @@ handoff_a0:
 
 handoff_b0:
 	$(MAKE) -f handoff/handoff.mk STEP=b0 SOURCE=$(B0_BUILD) SDC=$(B0_SDC) OUT=$(HANDOFF)/b0
+
+handoff_b1:
+	$(MAKE) -f handoff/handoff.mk STEP=b1 SOURCE=$(B1_BUILD) SDC=$(B1_SDC) OUT=$(HANDOFF)/b1
 
 # The timing views' constraints on an SDC without driving cells, which
 # must stop the view
@@ -480,6 +486,7 @@ $(REPORTS)/6_final_integrity.txt: $(BUILD)/6_final.odb flow/integrity.tcl $(SDC_
 check_sources: $(BUILD)/6_final.odb
 	python3 scripts/bump_sources.py $(BUILD)/6_final.def --check signoff/$(DESIGN).toml
 	python3 scripts/bump_sources.py $(BUILD)/6_final.def --check signoff/$(DESIGN)_b0.toml
+	python3 scripts/bump_sources.py $(BUILD)/6_final.def --check signoff/$(DESIGN)_b1.toml
 	@if python3 scripts/bump_sources.py $(BUILD)/6_final.def --check tests/cases/power_sources_stale.toml; then \
 	  echo "check_sources: the moved feed point was not found"; exit 1; \
 	else echo "check_sources: the moved feed point was found"; fi

@@ -1218,6 +1218,57 @@ do not cover a full bubble wait at the refill rate of a starved bank, about
 refills but never loses one. At ``LANES`` = 2 a bank is free at least every
 second cycle.
 
+Bubble rules of the B1 stepping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A0 and B0 ask for bubbles by the rules above. The B1 stepping changes the
+two requests below and nothing else: the write buffer keeps its 18 entries,
+the refill queue its four transfers, and no register is added.
+
+Commit counts a bank's entries exactly, as the late count with the entry
+added and the entry drained in the cycle before. The need of a bank is that
+count plus the last commit and the commit in progress, whether or not they
+coalesce, and the bank asks for bubbles, one request a cycle, once its need
+exceeds 3 plus the bubbles already asked for.
+
+- At ``LANES`` = 2 no bank asks. At most two packets are selected in any four
+  cycles, so each entry drains in the free select cycles that follow its
+  insertion, and the entries held and the two commits on their way never
+  exceed three. The A0 rule saw drained entries two cycles late and asked at
+  three, so its need ran 3, 4, 3, 2 behind two back-to-back dispatches into
+  one bank.
+- At three and four lanes the sizing case is one packet a cycle on distinct
+  queues of one bank, which adds an entry every cycle and drains none. The
+  first request goes out with the fourth counted entry (two held, the last
+  commit and the commit in progress), its free slot arrives 14 cycles later,
+  and a further entry is taken in the cycle of the first drain because a
+  drained entry is not reused in that cycle. The buffer needs
+  3 + 14 + 1 = 18 entries and holds 18. Traffic of other banks only adds
+  drains, because a bank drains in every cycle in which another bank is
+  read.
+
+A refill at the head of its bank queue counts the cycles in which a packet of
+its bank at the select stage holds it back, from the cycle after it was
+pushed into an empty queue or after the transfer ahead of it was written. The
+push cycle is no longer counted. The refill asks for a bubble once that wait
+reaches 3 at ``LANES`` = 2, or 2 at three and four lanes, and its bank holds
+more transfers than there are bubbles on the way.
+
+- At ``LANES`` = 2 a bank is busy in at most two select cycles in a row, and a
+  queue command that takes the next free slot of the bank makes a third. A
+  refill is therefore written within four cycles of reaching the head and
+  asks for a bubble only behind a queue command.
+- At three and four lanes the bound is that of A0: 2 cycles of wait, 14 to
+  the first free slot and 12 more when a queue command took that slot, so a
+  refill is written within 28 cycles of reaching the head. A transfer pushed
+  into an empty queue now waits as long as one that follows a written
+  transfer, where A0 asked a cycle sooner.
+
+Neither change delays a queue command or a table write. Both still ask for
+bubbles of their own on the unchanged path, a command waits only for refills
+of its own queue, which keep the bounds above, and every free select slot
+counts down the bubbles of all three requesters as before.
+
 6.5 Model checking
 ------------------
 
