@@ -369,6 +369,18 @@ $(B1_OUTPUT)/stamps/src: FORCE
 $(B1_SRC)/rtl/rxe.sv: $(B1_OUTPUT)/stamps/src
 	bash scripts/b1_src.sh $(B1_SRC)
 
+# The frozen exceptions of B1's sign-off against the cells that its ECO
+# removed, and a stale list that must fail
+.PHONY: check_frozen_except frozen_except_bad
+
+check_frozen_except:
+	python3 scripts/frozen_except.py $(B1_OUTPUT)/reports/b1_eco.txt signoff/$(DESIGN)_b1.toml
+
+frozen_except_bad:
+	@if python3 scripts/frozen_except.py tests/cases/frozen_except_report.txt tests/cases/frozen_except_stale.toml; then \
+	  echo "frozen_except_bad: the stale list was not found"; exit 1; \
+	else echo "frozen_except_bad: the stale list was found"; fi
+
 # The ECO, its proofs and the B1 benches
 -include eco/b1.mk
 -include tb/b1.mk

@@ -16,7 +16,8 @@ covers it. Rows DR1 to DR12 come from the review of the first plan, rows
 DR13 to DR18 from the review of the revised plan, and rows DR19 to DR24 from
 the message model and the commit-pipeline model of the buffer-placement
 protocol. Rows DR25 to DR27 were found in layout runs and seeded bench
-runs, and row DR28 in the sign-off of run R9. Testbench runs are named by their plusargs. For rows DR19 to DR24
+runs, and row DR28 in the sign-off of run R9. Rows B1-1 to B1-5 come from
+the review of the B1 stepping's plan. Testbench runs are named by their plusargs. For rows DR19 to DR24
 the testbench case is given with the run that is to hold it, and a case
 marked planned needs a run that the testbench does not have.
 
@@ -348,6 +349,64 @@ marked planned needs a run that the testbench does not have.
        stand within half a pitch of the core edge, at a pitch of at most
        50 um a rail with VSS offset by half a pitch.
      - Layout and drop checks of the sign-off command on the routed database
+
+   * - B1-1
+     - The refill unit also asks for bubbles in the case being fixed. A
+       transfer pushed into an empty bank queue counted its push cycle as a
+       wait cycle, so after one blocked cycle it reached its wait of 2 with
+       no bubble on the way and asked, although the bank was free two
+       cycles later. A single flow needs one transfer a packet, and
+       ``+test=bank`` posts no refill after stocking, so it never showed.
+     - high
+     - The wait no longer counts the push cycle, and at ``LANES`` = 2 a
+       refill asks only after three blocked cycles, which only a queue
+       command can cause (specification, section 6.4).
+     - ``+test=bank_one`` and ``+test=bank_forty`` on the B1 copy: one-bank
+       bursts of minimum-size frames with refills running, on one queue and
+       on forty, each failing under 100% of the two-lane start rate, and
+       failing on A0's RTL (``make bench_b1``, ``make bench_b1_a0``)
+   * - B1-2
+     - The commit-pipeline model's bubble rule was not the RTL's. Its need
+       was the entries held after the cycle's drain, with no lane limit, so
+       it never asked in the back-to-back pattern, while the RTL's need ran
+       3, 4, 3, 2 and asked 72 times in a burst of 80 frames.
+     - medium
+     - The model takes the RTL's need terms, its late entry count, the
+       first drain at t0+13 and a limit of ``LANES`` dispatches in any four
+       cycles, with a switch between the A0 and the B1 rules.
+     - Commit-pipeline model runs at two, three and four lanes under both
+       rules, each start state a run of its own (``make model``)
+   * - B1-3
+     - A rule that asks only after several busy cycles never asks at two
+       lanes and does at four, but three lanes were never checked: a
+       one-bank burst there adds three entries and drains one in four
+       cycles and would fill 18 entries about 36 cycles in.
+     - high
+     - The B1 rule keeps asking from the exact entry count at every lane
+       count, and the sizing sum is restated for it.
+     - Model runs at three and four lanes. ``make lanes_b1`` bank runs at
+       three and four lanes, judged on slot placement and ``a_wb_room``
+   * - B1-4
+     - The sign-off bench runs only at two lanes, where the write-buffer
+       term of the bubble need never acts, so a mutant that deletes it
+       passes every run and its arm is never covered.
+     - medium
+     - A directed bench drives commit alone with one packet a cycle into
+       distinct queues of one bank and honours its bubble requests 14
+       cycles later, so the term must act.
+     - ``make commit_guard`` in continuous integration, and
+       ``make commit_guard_bad`` with the term removed, which must fail.
+       Survivors and exclusions of the B1 sign-off are listed with their
+       reasons in the README
+   * - B1-5
+     - A B1 configuration copied from B0's would take the design
+       description naming A0's RTL and A0's synthesized netlist, so bench,
+       mutants and equivalence would judge the old rule.
+     - high
+     - B1 has its own design description naming the patched copies and its
+       own synthesized netlist as the equivalence reference, and its frozen
+       items are taken against B0's DEF without logic.
+     - ``signoff validate`` and the whole sign-off of B1
 
 2 Smaller points
 ================

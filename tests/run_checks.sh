@@ -72,6 +72,9 @@ expect_failure check_eco_flop "FAIL  added_flops               1" \
   --lef "$cell_lef" --lef "${cell_lef/_R_/_L_}" --lef "${cell_lef/_R_/_SL_}" \
   --fill 'FILLER*' 'DECAP*' --tap TAPCELL_ASAP7_75t_L
 
+expect_failure frozen_except_stale "1 removed cells unlisted, 1 listed cells not removed" \
+  python3 scripts/frozen_except.py tests/cases/frozen_except_report.txt tests/cases/frozen_except_stale.toml
+
 expect_failure reset_x_no_reset "FAIL reset_x: rx_tready unknown" \
   bash scripts/reset_x.sh --out build/checks/reset_x --case tests/cases/reset_x_no_reset.sv
 
