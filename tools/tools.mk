@@ -34,6 +34,9 @@ EQUIV_TOOL     = eqcheck
 EQUIV_RUN      = tools/equiv.sh
 EQUIV_NETLISTS_RUN = tools/equiv_netlists.sh
 
+# Differing points of a failed comparison, read from its JSON report
+EQUIV_DIFFERENCE = python3 tools/equiv_difference.py
+
 # Threads and wall budget of one proof, in seconds
 export EQUIV_THREADS ?= 4
 export EQUIV_BUDGET  ?= 1800
