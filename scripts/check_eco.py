@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------
-# check_eco.py    B0 ECO against its bounds on A0
+# check_eco.py    B0 ECO bounds and B1 frozen layout
 # ------------------------------------------------------------------
 
 import argparse
 import fnmatch
+import hashlib
 import re
 import sys
 
@@ -126,19 +127,145 @@ def figures(start, final, sizes, fill, tap, macros, hold):
 
 
 # ==================================================================
+# Frozen layout of a functional ECO
+# ==================================================================
+
+def read_frozen(path):
+    """Outline, pins in order, clock nets with their pins and wires."""
+    outline = None
+    pins = []
+    clocks = {}
+    section = None
+    statement = []
+    net = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] == "DIEAREA":
+                    outline = " ".join(words)
+                elif words[0] in ("PINS", "NETS"):
+                    section = words[0]
+                continue
+            if words[0] == "END" and words[1:2] == [section]:
+                section = None
+                continue
+            if section == "PINS":
+                statement.extend(words)
+                if words[-1] == ";":
+                    pins.append(" ".join(statement).replace("\\", ""))
+                    statement = []
+            else:
+                if words[0] == "-" and net is None:
+                    net = [words]
+                elif net is not None:
+                    net.append(words)
+                if net is not None and words[-1] == ";":
+                    text = [word for row in net for word in row]
+                    if "USE" in text and text[text.index("USE") + 1] == "CLOCK":
+                        head = text[:next((index for index, word in enumerate(text) if word == "+"), len(text))]
+                        joined = " ".join(head[2:]).replace("\\", "")
+                        connections = sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", joined))
+                        wires = hashlib.sha256(" ".join(text).encode()).hexdigest()
+                        clocks[text[1].replace("\\", "")] = (connections, wires)
+                    net = None
+    if outline is None or not pins:
+        raise Unreadable(f"{path}: no DIEAREA or PINS section")
+    return outline, pins, clocks
+
+
+def read_cones(path):
+    cones = set()
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["old"] and len(words) == 2:
+                cones.add(words[1])
+    return cones
+
+
+def frozen(args, macros):
+    """B1 against B0: only cone cells and the ECO's own may change."""
+    start = read_components(args.start)
+    final = read_components(args.final)
+    start_outline, start_pins, start_clocks = read_frozen(args.start)
+    final_outline, final_pins, final_clocks = read_frozen(args.final)
+    cones = read_cones(args.cones)
+    if not cones:
+        raise Unreadable(f"{args.cones}: no cone cells")
+
+    def kept(cells):
+        return {name: cell for name, cell in cells.items() if not is_fill(cell[0], args.fill)}
+
+    start = kept(start)
+    final = kept(final)
+    added = sorted(name for name in final if name not in start)
+    removed = sorted(name for name in start if name not in final)
+    resized = sorted(name for name in start if name in final and start[name][0] != final[name][0])
+    moved = sorted(name for name in start if name in final and start[name][1:] != final[name][1:])
+
+    def fixed(name, cell):
+        return SEQUENTIAL.match(cell[0]) or cell[0] in macros or cell[0].startswith("ICG")
+
+    clock_cells = {inst for connections, wires in start_clocks.values() for inst, pin in connections}
+    findings = [
+        ("outline", 0 if start_outline == final_outline else 1, f"{final_outline}"),
+        ("pins", sum(1 for first, second in zip(start_pins, final_pins) if first != second)
+         + abs(len(start_pins) - len(final_pins)), f"of {len(start_pins)}, in order"),
+        ("moved_outside_cones", len([name for name in moved if name not in cones]), "cells"),
+        ("resized_outside_cones", len([name for name in resized if name not in cones]), "cells"),
+        ("removed_outside_cones", len([name for name in removed if name not in cones]), "cells"),
+        ("flops_macros_changed", len([name for name in set(removed + resized + moved) if fixed(name, start[name])])
+         + len([name for name in added if fixed(name, final[name])]), "cells"),
+        ("clock_cells_changed", len([name for name in set(removed + resized + moved) if name in clock_cells]), "cells"),
+        ("clock_nets", sum(1 for name in set(start_clocks) | set(final_clocks)
+                           if start_clocks.get(name, (None,))[0] != final_clocks.get(name, (None,))[0]),
+         f"of {len(start_clocks)} changed pins"),
+        ("clock_wires", sum(1 for name in start_clocks
+                            if name in final_clocks and start_clocks[name][1] != final_clocks[name][1]),
+         "nets routed anew"),
+        ("added_names", len([name for name in added if not name.startswith(args.prefix)]),
+         f"cells without {args.prefix}"),
+    ]
+
+    print(f"B0 {args.start}: {len(start)} instances; B1 {args.final}: {len(final)}, fill left out")
+    print(f"  added {len(added)}, removed {len(removed)}, resized {len(resized)}, moved {len(moved)}, "
+          f"cone cells {len(cones)}")
+    for name in added:
+        print(f"  added:   {name:<52} {final[name][0]}")
+    for name in removed:
+        print(f"  removed: {name:<52} {start[name][0]}")
+    for name in resized:
+        print(f"  resized: {name:<52} {start[name][0]} -> {final[name][0]}")
+    for name in moved:
+        print(f"  moved:   {name:<52} {start[name][1:]} -> {final[name][1:]}")
+    failed = 0
+    for key, count, unit in findings:
+        state = "PASS" if count == 0 else "FAIL"
+        failed += count != 0
+        print(f"{state}  {key:<22} {count:>6}  {unit}")
+    return 1 if failed else 0
+
+
+# ==================================================================
 # Report
 # ==================================================================
 
 def main():
-    parser = argparse.ArgumentParser(description="B0 ECO against its bounds on A0")
-    parser.add_argument("start", help="A0's routed DEF")
-    parser.add_argument("final", help="B0's routed DEF")
+    parser = argparse.ArgumentParser(description="B0 ECO against its bounds on A0, or B1's frozen layout on B0")
+    parser.add_argument("start", help="routed DEF before the ECO (A0, or B0 with --cones)")
+    parser.add_argument("final", help="routed DEF after the ECO (B0, or B1 with --cones)")
     parser.add_argument("--lef", action="append", required=True, help="cell and memory LEF, repeated")
     parser.add_argument("--fill", nargs="+", required=True, help="fill and decap masters")
     parser.add_argument("--tap", required=True, help="tap master")
     parser.add_argument("--hold", default="hold*", help="instance names of hold buffers")
     parser.add_argument("--name", default="rxe_b0", help="configuration name of the pending keys")
     parser.add_argument("--pending-rows", help="file for the rows that would stand in signoff/pending")
+    parser.add_argument("--cones", help="patch of a functional ECO, whose 'old' lines name the cone cells; "
+                        "the check is then the frozen layout of B1 against B0")
+    parser.add_argument("--prefix", default="eco_b1_", help="start of the names of cells that the ECO adds")
     args = parser.parse_args()
 
     try:
@@ -148,6 +275,8 @@ def main():
             with open(path) as handle:
                 if re.search(r"^\s*CLASS\s+BLOCK", handle.read(), re.M):
                     macros |= {master for master in read_sizes([path])}
+        if args.cones:
+            return frozen(args, macros)
         start = read_components(args.start)
         final = read_components(args.final)
         found = figures(start, final, sizes, args.fill, args.tap, macros, args.hold)
