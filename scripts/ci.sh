@@ -38,6 +38,16 @@ function_lane() {
   step capacity make capacity capacity_bad lanes_bad
 }
 
+# B1's patched copy: its benches, the directed commit run, the planted
+# cases of its ECO checks, and its function sign-off
+b1_lane() {
+  step b1_bench make bench_b1 bench_b1_a0 lanes_b1
+  step b1_commit_guard make commit_guard commit_guard_bad
+  step b1_planted make eco_b1_bad equiv_b1_b0_bad frozen_except_bad
+  step signoff_b1_function signoff run signoff/rxe_b1.toml --only design,bench,mutants,coverage \
+    --out build/signoff/ci_b1_function
+}
+
 # Flow at full size through detailed routing and the GDS, with the checks
 # of the placed design beside the routing
 flow_lane() {
@@ -66,14 +76,17 @@ routed_lane() {
 
 function_lane &
 function_pid=$!
+b1_lane &
+b1_pid=$!
 flow_lane && routed_lane
-wait $function_pid
+wait $function_pid $b1_pid
 
 # ==================================================================
 # Results
 # ==================================================================
 
-steps=(mem_views signoff_function own_checks_bad_inputs reset_x start_log walk capacity flow_place floorplan_targets scan_chains_placed
+steps=(mem_views signoff_function own_checks_bad_inputs reset_x start_log walk capacity
+       b1_bench b1_commit_guard b1_planted signoff_b1_function flow_place floorplan_targets scan_chains_placed
        signoff_early flow_route equivalence scan_shift routed_targets slack_drc_integrity
        scan_chains_routed routed_clock_targets)
 passed=0
