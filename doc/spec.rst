@@ -666,6 +666,17 @@ merged beat of an unsplit packet's first item can leave in the same cycle,
 with the virtio-net header in its first 20 bytes, so the held beat delays
 no packet.
 
+Seeded runs of ``+test=refill`` show one case in which this does not hold.
+When a held flush beat meets a split packet whose first item carries two
+header beats, the read stream holds that item for a cycle, because the held
+beat's bytes stand in the register that the item's pop would overwrite. In a
+burst without a gap the stream never makes the cycle up, and a later frame of
+one beat reaches its first write beat in cycle 19. This was seen at 1 of 80
+seeds in A0 and at 5 of 80 in B1, whose fewer bubbles leave fewer gaps to
+recover in (``make seeds_refill``). A register of its own for the held beat
+removes the hold. It adds 512 flops and is therefore left to a stepping that
+may add registers.
+
 5 Receive function
 ==================
 

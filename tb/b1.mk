@@ -80,7 +80,7 @@ if [ "$$directed" -eq 1 ]; then
   log=$$out/commit_guard.log
   timeout $(B1_RUN_SECONDS) "$${words[@]}" > "$$log" 2>&1
   status=$$?
-  grep -E "^(commit_guard|PASS commit_guard|FAIL commit_guard: [0-9]+ errors)" "$$log"
+  grep -E "^(commit_guard|BENCH PASS|BENCH FAIL: [0-9]+ errors)" "$$log"
   fired=$$(grep -c "a_wb_room" "$$log")
   misplaced=$$(sed -n 's/^commit_guard: .* \([0-9]*\) misplaced.*$$/\1/p' "$$log")
   if [ "$$status" -eq 124 ] || [ -z "$$misplaced" ]; then
@@ -89,14 +89,14 @@ if [ "$$directed" -eq 1 ]; then
   fi
   echo "commit_guard: a_wb_room failed $$fired times, exit $$status"
   if [ "$$mode" = guard ]; then
-    if [ "$$status" -ne 0 ] || [ "$$fired" -ne 0 ] || ! grep -q "^PASS commit_guard$$" "$$log"; then
+    if [ "$$status" -ne 0 ] || [ "$$fired" -ne 0 ] || ! tail -n 1 "$$log" | grep -q "^BENCH PASS$$"; then
       echo "FAIL commit_guard: $$rtl (log $$log)"
       exit 1
     fi
     echo "PASS commit_guard: $$rtl"
     exit 0
   fi
-  if [ "$$status" -ne 0 ] && [ "$$fired" -gt 0 ] && [ "$$misplaced" -gt 0 ] && grep -q "^FAIL commit_guard" "$$log"; then
+  if [ "$$status" -ne 0 ] && [ "$$fired" -gt 0 ] && [ "$$misplaced" -gt 0 ] && grep -q "^BENCH FAIL" "$$log"; then
     echo "commit_guard_bad: the overflow of the planted copy was found ($$misplaced frames misplaced)"
     exit 0
   fi

@@ -90,7 +90,7 @@ module rxe_commit_guard_tb;
   function automatic void fail(string text);
     errors++;
     if (errors <= 20)
-      $display("FAIL commit_guard: %s", text);
+      $display("BENCH FAIL: commit_guard: %s", text);
   endfunction
 
   function automatic int queue_of(int index);
@@ -256,9 +256,9 @@ module rxe_commit_guard_tb;
     $display("commit_guard: %0d bubbles asked, %0d free select slots, most entries held %0d of %0d (cycle %0d)",
              bubbles, holes, most_held, WB_ENTRIES, most_held_cycle);
     if (errors == 0)
-      $display("PASS commit_guard");
+      $display("BENCH PASS");
     else
-      $display("FAIL commit_guard: %0d errors", errors);
+      $display("BENCH FAIL: %0d errors", errors);
     $finish;
   endtask
 
