@@ -255,8 +255,10 @@ marked planned needs a run that the testbench does not have.
      - Write buffer of 18 entries, which is 2 + 15 + 1, and an assertion in
        the RTL that fires on an overflow. The two-step hash later shortened
        the path to 12 cycles from the owed bubble (14 from commit's
-       decision). The commit-pipeline model on that path needs 17 entries
-       and overflows with 16, so 18 are kept.
+       decision). The commit-pipeline model on that path needed 17 entries
+       and overflowed with 16, so 18 are kept. The model of the B1 review,
+       which inserts at the last commit as the RTL does, needs 16 with
+       A0's rule and 17 with B1's.
      - Commit-pipeline model, capacity start state, on the 12-cycle path.
        ``+test=bank`` at ``LANES`` = 2: 40 stocked queues of bank 0, two
        rounds of one minimum-size frame a queue in one burst, every frame

@@ -1207,10 +1207,10 @@ The write buffer is sized for one packet a cycle on distinct queues of one
 bank, which adds an entry every cycle and leaves no free read cycle. A bank
 asks for bubbles, one request a cycle, once its count of entries, the last
 commit and the commit in progress exceeds 2 plus the bubbles already asked
-for. The first request goes out with the third entry and its free slot
-arrives 14 cycles later, when 16 entries are held, and a 17th is taken in
+for. The first request goes out with the second entry and its free slot
+arrives 14 cycles later, when 15 entries are held, and a 16th is taken in
 the cycle of the first drain because a drained entry is not reused in that
-cycle. The write buffer needs 2 + 14 + 1 = 17 entries and holds 18. At
+cycle. The write buffer needs 1 + 14 + 1 = 16 entries and holds 18. At
 ``LANES`` = 2 at most two dispatches come in any four cycles and the buffer
 drains in the gaps, so the size matters at three and four lanes. Because
 the count includes the last commit and the commit in progress, a burst of
@@ -1250,13 +1250,13 @@ exceeds 3 plus the bubbles already asked for.
   one bank.
 - At three and four lanes the sizing case is one packet a cycle on distinct
   queues of one bank, which adds an entry every cycle and drains none. The
-  first request goes out with the fourth counted entry (two held, the last
-  commit and the commit in progress), its free slot arrives 14 cycles later,
-  and a further entry is taken in the cycle of the first drain because a
-  drained entry is not reused in that cycle. The buffer needs
-  3 + 14 + 1 = 18 entries and holds 18. Traffic of other banks only adds
-  drains, because a bank drains in every cycle in which another bank is
-  read.
+  first request goes out with two entries held, the third being written by
+  the last commit and the fourth committing. Its free slot arrives 14 cycles
+  later, when 16 entries are held, and a 17th is taken in the cycle of the
+  first drain because a drained entry is not reused in that cycle. The
+  buffer needs 2 + 14 + 1 = 17 entries and holds 18. At three lanes it needs
+  10. Traffic of other banks only adds drains, because a bank drains in
+  every cycle in which another bank is read.
 
 A refill at the head of its bank queue counts the cycles in which a packet of
 its bank at the select stage holds it back, from the cycle after it was
@@ -1288,47 +1288,162 @@ The protocol is model-checked in Murphi before ``rxe_commit`` and
 The message model holds the engine and the tile's side of the protocol and
 treats any message that a state does not expect as an error. The
 commit-pipeline model steps the stages of section 6.4 cycle by cycle, with
-only the stalls and bypasses given there, and runs from three start states.
-The models are run by ``make model`` outside continuous integration, and
-each fails if it runs past five minutes. They are listed below with their
-sizes and their run times on four threads.
+only the stalls and bypasses given there. It holds the bubble rules of
+commit and of the refill unit of A0 and of B1, one set a run, and dispatches
+at most ``LANES`` packets in any four cycles. The models are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 38 24 10 10
+   :widths: 18 46 36
 
    * - Model
      - Holds
      - Size
-     - States
-     - Time
    * - Message
      - engine with a buffer pool as large as its credits, refill queue,
        slots, queue state, placed packets with their write beats,
        completions, queue command, one core reset
      - one queue, 2 data and 2 header slots, 4 placed packets
-     - 982,502
-     - about 65 s
    * - Commit pipeline, coherence
-     - state read, slot copy, commit and last commit in successive
-       cycles, coalescing write buffer, forwarding at distances 1 and 2,
-       refill queue, refills inside the window, queue command
+     - state read, slot copy, commit, and the last commit, which writes the
+       coalescing write buffer and answers a lookup ahead of it,
+       forwarding at distances 1 and 2, refill queue, refills inside the
+       window, queue commands
      - bank 0 with two tracked queues of 2 data slots, free traffic and
-       gaps
-     - about 1.0 M
-     - about 30 s
+       gaps, no bubbles
    * - Commit pipeline, capacity
-     - write-buffer counts, bubble requests on the full bubble path, refill
-       queue and its bubbles
-     - back-to-back packets of distinct bank-0 queues, with refills
-     - about 7.0 M
-     - about 300 s
+     - write-buffer counts with the RTL's late entry count, bubble requests
+       of commit and the refill unit on the full bubble path, refill queue
+     - packets of distinct bank-0 queues in every select slot that the
+       lanes and the bubbles leave, gaps, refills of other queues
    * - Commit pipeline, command
-     - one queue command into back-to-back packets that hit the write
-       buffer
-     - as for capacity, with refills
-     - about 4.1 M
-     - about 60 s
+     - one queue command into packets that hit the write buffer, its wait
+       for refills of its queue and its own bubble
+     - as for capacity, with refills of the command's queue before it
+   * - Commit pipeline, burst
+     - commit's bubble requests and the starts of the one-bank burst of
+       ``+test=bank``
+     - 80 back-to-back frames of distinct bank-0 queues at two lanes,
+       no refills
+
+Each start state, lane count and rule set is a run of its own. The runs are
+made by ``make model`` outside continuous integration, and each fails if it
+runs past five minutes. A run that must find an error passes only when that
+assertion fires with its trace. The runs are listed below with the states
+explored and their times on four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 26 12 12
+
+   * - Run
+     - Rules
+     - Lanes
+     - Result
+     - States
+     - Time
+   * - Message
+     - either
+     - any
+     - no error
+     - 982,502
+     - 67 s
+   * - Coherence
+     - either
+     - 4
+     - no error
+     - 1,522,304
+     - 52 s
+   * - Burst
+     - A0
+     - 2
+     - 72 requests, 178 cycles
+     - 197
+     - 0 s
+   * - Burst
+     - B1
+     - 2
+     - no request, 157 cycles
+     - 164
+     - 0 s
+   * - Capacity, commit never asks
+     - A0
+     - 2
+     - fails as expected
+     - 45
+     - 0 s
+   * - Capacity, refill never asks
+     - A0
+     - 2
+     - fails as expected
+     - 23
+     - 0 s
+   * - Capacity, neither asks
+     - B1
+     - 2
+     - no error
+     - 212
+     - 0 s
+   * - Capacity
+     - A0
+     - 2
+     - no error
+     - 544,766
+     - 5 s
+   * - Capacity
+     - B1
+     - 3
+     - no error
+     - 1,245,684
+     - 11 s
+   * - Capacity
+     - A0
+     - 3
+     - no error
+     - 3,782,621
+     - 34 s
+   * - Capacity
+     - B1
+     - 4
+     - no error
+     - 3,033,298
+     - 28 s
+   * - Capacity
+     - A0
+     - 4
+     - no error
+     - 7,728,838
+     - 72 s
+   * - Capacity, 16 entries
+     - B1
+     - 4
+     - overflow, as expected
+     - about 1 M
+     - 7 s
+   * - Command
+     - B1
+     - 2
+     - no error
+     - 25,817
+     - 1 s
+   * - Command
+     - A0
+     - 2
+     - no error
+     - 2,324,787
+     - 27 s
+   * - Command
+     - B1
+     - 3
+     - no error
+     - 2,486,935
+     - 30 s
+   * - Command
+     - B1
+     - 4
+     - no error
+     - 1,562,690
+     - 12 s
 
 The message model checks that a buffer is written only while a placed packet
 owns it, that each packet is written to exactly the buffers posted at the
@@ -1342,32 +1457,55 @@ The commit-pipeline model keeps one-bit versions of the state and the slots,
 which is enough because every commit and every refill changes the version it
 touches and the checks run in every cycle. It checks that the state and slot
 copy at every commit equal their commit-order values, that every queue state
-is in the write buffer or the memory, that no single-port memory sees two
-accesses in a cycle and that the write buffer never overflows. It also holds
-the owed bubbles and the wait of a refill at the head of its queue to
-bounds, and the wait of a queue command to a bound. The model steps the
-RTL's bubble path of 12 cycles from owed bubble to free select slot, with a
-refill bound of 28 cycles. On that path it finds no error with write buffers
-of 18 and 17 entries and an overflow with 16 (run R11 of the testbench
-cases).
+is in the last commit, the write buffer or the memory, that no single-port
+memory sees two accesses in a cycle, that the write buffer never overflows
+and that the late entry count always equals the entries held. It also holds
+the owed bubbles to 15, the wait of a refill at the head of its queue to 28
+cycles and the waits of a queue command to 20 cycles for refills and to 13
+cycles from its request to its slot. The model steps the RTL's bubble path,
+on which the free select slot comes 14 cycles after the decision to ask and
+12 after the bubble is owed, and an entry drains from t0+13 on.
+
+With A0's rules both units ask for bubbles in a one-bank stream at two
+lanes. Commit asks with two entries held behind two back-to-back dispatches,
+where its need runs 3, 4, 3, 2, and a refill pushed into an empty queue
+asks after one blocked cycle. The burst run gives the figures of
+``+test=bank``, 72 requests and 178 cycles from the first to the 80th start
+with A0's rules and none and 157 cycles with B1's. With B1's rules neither
+unit asks at two lanes. The write buffer needs 17 entries with B1's rules at
+four lanes, 10 at three lanes and 2 at two lanes, and 16 with A0's rules at
+four lanes. The refill bound of 28 cycles and the command's bound of 13
+cycles are both reached at four lanes.
 
 The models leave out the following.
 
 - More than two tracked queues. Packets of queues that never repeat, in
   bank 0 and bank 1, stand for the rest, and banks 2 and 3 repeat bank 1.
-- Header slots in the pipeline model, whose path is that of the data slots.
+- Header slots in the pipeline model, whose path is that of the data slots,
+  and transfers of two buffers of one kind, which take two free cycles. A
+  transfer of the pipeline model writes one slot.
 - Write beats beyond one a buffer, device enables and the split arithmetic,
-  so a packet simply asks for some number of buffers.
+  so a packet simply asks for some number of buffers. Every commit changes
+  its queue state, so packets dropped without a change are left out.
 - Key and table bubbles, so the queue-select unit's requests are not in the
   owed count.
-- Gaps in the capacity start state, which only add free cycles and are
-  covered by the coherence start state.
+- Bubble requests of banks other than bank 0, whose packets come only in the
+  coherence start state.
+- The registered probe of the refill queues, so a queue command leaves its
+  wait for refills a cycle or two sooner than in the RTL.
+- Gaps in the command start state at four lanes, which only bring the
+  command and the refills their free slots sooner, and A0's rules in the
+  command start state at three and four lanes, which do not finish within
+  five minutes.
+- Coherence at two and three lanes, whose patterns its free traffic at four
+  lanes holds.
 - More than one queue command a run in the command start state, and more
   than one core reset a run in the message model, so that liveness is not
   met by resetting.
 
 What the models found, and the decisions of sections 6.3 and 6.4 that
-followed, are rows DR19 to DR24 of the Zavijava-RXE Design Review.
+followed, are rows DR19 to DR24 and B1-2 and B1-3 of the Zavijava-RXE
+Design Review.
 
 7 Memories
 ==========
