@@ -23,6 +23,7 @@ candidate=$(realpath "$2")
 fault=${4:-}
 threads=${EQUIV_THREADS:-4}
 budget=${EQUIV_BUDGET:-1800}
+differences=${EQUIV_DIFFERENCES:-16}
 
 # eqcheck refuses paths through symbolic links and inputs in its own
 # folder, so it runs in the real folder with the inputs one below
@@ -65,7 +66,7 @@ fi
 
 lib_list=$(printf "'%s', " "${libs[@]}")
 sed -e "s|@TOP@|$DESIGN|g" -e "s|@LIBS@|${lib_list%, }|" \
-    -e "s|@THREADS@|$threads|" -e "s|@BUDGET@|$budget|" \
+    -e "s|@THREADS@|$threads|" -e "s|@BUDGET@|$budget|" -e "s|@DIFFERENCES@|$differences|" \
     tools/equiv_netlists.yaml > "$work/job.yaml"
 
 # ==================================================================
