@@ -116,7 +116,7 @@ B1_DIFFERENCE = $(EQUIV_DIFFERENCE)
 
 equiv_b1_b0: $(B1_OUTPUT)/6_final.odb
 	@mkdir -p $(B1_OUTPUT)/reports; status=0; \
-	$(EQUIV_NETLISTS_RUN) $(B1_INPUT)/6_final.v $(B1_OUTPUT)/6_final.v $(B1_OUTPUT)/equiv_b0 || status=$$?; \
+	EQUIV_DIFFERENCES=64 $(EQUIV_NETLISTS_RUN) $(B1_INPUT)/6_final.v $(B1_OUTPUT)/6_final.v $(B1_OUTPUT)/equiv_b0 || status=$$?; \
 	if [ $$status -ne 1 ]; then \
 	  echo "equiv_b1_b0: expected a counterexample (exit 1) between B0 and B1, got exit $$status"; exit 1; fi; \
 	$(B1_DIFFERENCE) $(B1_OUTPUT)/equiv_b0/report.json --allowed $(B1_REGISTERS) \
