@@ -17,11 +17,13 @@ and it contains 47 memory macros. The chip carries two tiles, one for each
 Specification and the Zavijava-RXE Interface Specification. This document
 gives what the chip needs to place, connect, time and power the tile.
 
-The tile comes in two steppings. A0 is the routed design of the flow. B0 is
-a hold and slew ECO of the routed A0 database, with the same function, clock
-tree, memories and pins (section 9). Both steppings are handed off as the
-views listed below, which ``make handoff`` builds for each stepping into its
-own folder (section 11).
+The tile comes in three steppings. A0 is the routed design of the flow. B0
+is a hold and slew ECO of the routed A0 database, with the same function,
+clock tree, memories and pins. B1 is a functional ECO of the routed B0
+database that changes only the bubble requests of commit and the refill
+unit, so that bursts into the queues of one bank keep the full start rate
+(section 9). Every stepping is handed off as the views listed below, which
+``make handoff`` builds for each stepping into its own folder (section 11).
 
 .. list-table::
    :header-rows: 1
@@ -55,9 +57,10 @@ own folder (section 11).
 
 Figures marked R12 come from the routed run R12 of the A0 stepping, and
 figures marked r12_a0 and r12_b0 from the whole sign-off runs of A0 and B0
-that ``make signoff`` made on it. The views and model figures of both
-steppings come from ``make handoff`` on R12. The B0 stepping is ``make eco``
-on R12 (section 9).
+that ``make signoff`` made on it. The views and model figures of A0 and B0
+come from ``make handoff`` on R12. The B0 stepping is ``make eco`` on R12,
+and the B1 stepping is ``make eco_b1`` on that B0, signed off by the whole
+run r12_b1 (section 9).
 
 2 Clocks
 ========
@@ -645,6 +648,10 @@ testbench runs of the twelve sign-off runs, with the top's parameter set).
      - 88.8%
      - 58.5%
      - 46.7%
+   * - The same in B1 (``make bench_b1``, ``make lanes_b1``)
+     - 100.6%
+     - 60.5%
+     - 48.2%
 
 The five runs that fail are workload, burst, bank, refill and rewrite, on
 late headers alone. Most missed starts are held by admission control,
@@ -795,15 +802,92 @@ B0's netlist is proved equivalent to A0's. The whole sign-off of B0 passes
 (r12_b0), with +23.6 ps of setup, +8.3 ps of hold at 10 ps uncertainty and
 a worst data transition of 107.4 ps.
 
+B1 is a functional ECO of the routed B0 database. It changes the bubble
+requests of commit and of the refill unit (Zavijava-RXE Specification,
+section 6.4) and keeps B0's ports, pins, clock tree, memories, flops and
+timing figures. Nothing changes at the ports but the start rate of bursts
+into the queues of one bank, shown below at ``LANES`` = 2 from the bench
+runs of ``make bench_b1`` and ``make bench_b1_a0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - One-bank burst of minimum-size frames, share of 2/4 starts a cycle
+     - A0 and B0
+     - B1
+   * - Forty stocked queues, refills stopped (``+test=bank``)
+     - 88.8%
+     - 100.6%
+   * - One queue, refills running (``+test=bank_one``)
+     - 94.8%
+     - 100.0%
+   * - Forty queues, refills running (``+test=bank_forty``)
+     - 93.4%
+     - 100.0%
+
+The ECO synthesizes the patched RTL, copies the next-state cones of the 19
+registers whose function changed into the routed B0 database, removes the
+gates left without a load, places the new cells in free sites beside the
+cones and routes only the changed nets. Its figures are shown below, from
+the ECO's own report on its extraction and from the frozen check against
+B0's routed DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 26 30
+
+   * - Figure
+     - B1
+     - Bound
+   * - Registers whose next state changed
+     - 19, all bubble-request registers
+     - bubble requests only
+   * - Cells added, of B0's 133,847 instances
+     - 333 (0.25%)
+     - in free sites beside the cones
+   * - Cells removed
+     - 153 (0.11%), old cone gates and their buffers
+     - cone cells only
+   * - Cells moved or resized outside the cones
+     - none
+     - none
+   * - Flops added, memories moved, pins or clock tree changed
+     - none
+     - none
+   * - Setup, slow corner (ps)
+     - +12.0 (ECO report), +23.5 (r12_b1)
+     - 0 or more
+   * - Hold, fast corner, 10 ps uncertainty (ps)
+     - +9.0 (ECO report), +8.3 (r12_b1)
+     - 0 or more
+   * - Worst data-net transition (ps)
+     - 107.4 (r12_b1)
+     - 120
+   * - Pin table
+     - equal to A0's
+     - equal
+
+B1's netlist is proved equal to the patched RTL, and against B0 it differs
+at 18 points, all at the bubble-request registers. The whole sign-off of B1
+passes (r12_b1), with the IR drop and power of B0 (VDD 0.88%, VSS 1.16%,
+160.7 mW). B1 is handed off with B0's constraints, ``constraints/rxe_b0.sdc``,
+and its abstract is the same as A0's.
+
 10 Known limitations
 ====================
 
-The following items are open at R12.
+The following items are open at R12 and its steppings.
 
-- A burst of minimum-size frames into one bank starts at 88.8% of the
-  two-lane rate, because commit asks for bubbles from its first stored entry
-  on (Zavijava-RXE Specification, section 6.4). Traffic spread over the four
-  banks asks for none. No figure of the sign-off measures this rate.
+- In A0 and B0 a burst of minimum-size frames into one bank starts at 88.8%
+  of the two-lane rate, because commit asks for bubbles from its first
+  stored entry on (Zavijava-RXE Specification, section 6.4). Traffic spread
+  over the four banks asks for none. B1 is the fix and starts such bursts at
+  the full two-lane rate (section 9).
+- In a burst without gaps a held flush beat can delay a later header by one
+  cycle, to 19 cycles (Zavijava-RXE Specification, section 4.4). It was
+  seen in seeded runs of ``+test=refill`` at 1 of 80 seeds in A0 and B0 and
+  at 5 of 80 in B1, and its fix needs a register that an ECO cannot add.
 - ``LANES`` = 3 and 4 meet neither the start rate nor the header limit
   (section 7), and only ``LANES`` = 2 has been built and checked.
 - Memory timing, area and power are typical-only estimates, derated by 10%
@@ -840,21 +924,29 @@ reruns the flow.
      - B0's cell budget against A0, and B0's netlist proved equal to A0's
    * - ``signoff run signoff/rxe_b0.toml``
      - B0's sign-off, in ``build/signoff/rxe_b0``
+   * - ``make eco_b1``
+     - the patched RTL synthesized in ``build/rxe/b1/synth``, and routed B1
+       in ``build/rxe/b1``, from B0's database and extraction
+   * - ``make eco_b1_check equiv_b1 equiv_b1_b0``
+     - B1's frozen layout against B0, B1 proved equal to the patched RTL,
+       and B1's difference from B0 at the bubble-request registers
+   * - ``signoff run signoff/rxe_b1.toml``
+     - B1's sign-off, in ``build/signoff/rxe_b1``
    * - ``make handoff``
-     - the views of section 1 for both steppings, in
-       ``build/rxe/handoff/a0`` and ``build/rxe/handoff/b0``, each with a
+     - the views of section 1 for every stepping, in
+       ``build/rxe/handoff/a0``, ``b0`` and ``b1``, each with a
        ``SHA256SUMS`` file
    * - ``make handoff STEPPINGS=a0``
      - the A0 views alone
    * - ``make pin_table``
      - ``doc/pin_order.csv`` again from the routed A0 design
    * - ``make signoff``
-     - the flow, A0's whole sign-off in ``build/signoff/rxe``, the ECO, B0's
-       whole sign-off in ``build/signoff/rxe_b0`` and the project's own
-       checks
+     - the flow, the three steppings, their whole sign-offs in
+       ``build/signoff/rxe``, ``rxe_b0`` and ``rxe_b1``, the project's own
+       checks and the views of every stepping
 
-``A0_BUILD`` and ``B0_BUILD`` name the routed folders, ``A0_SDC`` and
-``B0_SDC`` the constraints of each stepping, and ``HANDOFF`` the output
-folder. B0 is handed off with its own constraints,
+``A0_BUILD``, ``B0_BUILD`` and ``B1_BUILD`` name the routed folders,
+``A0_SDC``, ``B0_SDC`` and ``B1_SDC`` the constraints of each stepping, and
+``HANDOFF`` the output folder. B0 is handed off with its own constraints,
 ``constraints/rxe_b0.sdc``. The ECO takes A0's parasitics from A0's
 sign-off in ``build/signoff/rxe`` (``ECO_SPEF_DIR``).

@@ -200,6 +200,16 @@ option, from the whole sign-off runs of R12 (A0) and of its B0 stepping.
      - 0
      - 103,265 / 133,847 instances (routed)
      - r12_signoff.rst
+   * - R12 B1
+     - B1 functional ECO of R12's B0 (``make eco_b1``, commit 45365d6): the bubble rules of commit and the refill unit
+     - routed, GDS, whole sign-off (SIGNOFF PASS, r12_b1)
+     - +12.0 (ECO report), +23.5 (sign-off)
+     - 0
+     - +9.0 (10 ps uncertainty, ECO report), +8.3 (sign-off)
+     - not routed in full
+     - 0
+     - 103,490 / 134,027 instances (routed)
+     - r12_b1_eco.rst
 
 R8: scan chains and the scan-enable tree
 ========================================
