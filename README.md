@@ -64,6 +64,30 @@ the rest come from the flow's reports and the project's own scripts.
 
 **Release 1.0**: A0 is R12 of commit 42c508f, B0 is `make eco` of commit 17b2d46 on it with the sign-off configuration of commit 3accc18; both are signed off as above.
 
+The B1 stepping is **signed off** in this checkout, and release 1.1 is
+**not yet marked**. B1 is B0 of R12 with the bubble rules of commit and the
+refill unit fixed by a functional ECO (`make eco_b1` of commit 45365d6), so
+that bursts of minimum-size frames into the queues of one bank start at the
+full two-lane rate. Its whole sign-off gave SIGNOFF PASS for `rxe_b1` (run
+r12_b1, 29 checks passed, the lock included), with B0's figures. The run is
+recorded in [runs/r12_b1_eco.rst](runs/r12_b1_eco.rst). Release 1.1 needs
+`make signoff` from a fresh clone beside the locked limits, which builds and
+signs off A0, B0 and B1 together, and that run has not been made yet.
+
+| B1 figure | Specification or bound | B1 (`make eco_b1` on B0 of R12) | State |
+|---|---|---|---|
+| One-bank burst start rate | 100% of 2/4 starts a cycle | 100.6% (`+test=bank`), 100.0% one queue and 100.0% forty queues with refills running (`make bench_b1`); A0's RTL 88.8%, 94.8%, 93.4% (`make bench_b1_a0`) | met |
+| Bubble rules, model | none asked at two lanes, no overflow at 2, 3, 4 lanes | A0's rules reproduce 72 requests and 178 cycles, B1's ask none (157 cycles); 17 of 18 entries needed at four lanes, 10 at three (`make model`, slowest run 72 s of 300 s) | met |
+| Cells touched | cones of the changed registers only | 19 bubble-request registers; 333 cells added (0.25% of B0's 133,847), 153 removed, none moved or resized, no flop | met |
+| Frozen against B0 | tree, memories, pins, order, outline, places outside the cones | 6 of 6 (r12_b1) and `make eco_b1_check` | met |
+| Equivalence | B1 = patched RTL; B1 differs from B0 only at bubble requests | proved (`make equiv_b1`, and equiv of r12_b1 with the patched RTL's netlist); 18 differing points, all bubble-request registers (`make equiv_b1_b0`) | met |
+| Setup, hold, transition | B0's: 10 ps hold uncertainty, 120 ps data nets | +23.5 ps, +8.3 ps, 107.4 ps (r12_b1) | met |
+| IR drop, DRC, power | as A0 | VDD 0.88%, VSS 1.16%; drc 3 of 3; 160.7 mW (r12_b1) | met |
+| Mutants, coverage | the sign-off bars | 29 of 30, control 17 of 20; lines 99.8%, branches 99.7% (r12_b1) | met |
+| Directed commit run | the write-buffer term acts and is needed | 236 bubbles, at most 16 of 18 entries; with the term removed 180 room assertions (`make commit_guard commit_guard_bad`) | met |
+| Hand-off | pin table equal to A0's | `make handoff_b1`: 2,187 pins equal `doc/pin_order.csv` | met |
+| Release check | `make signoff` from a fresh clone, A0, B0 and B1 | not run | open |
+
 Every open item stands in [signoff/pending](signoff/pending) with its figure
 and cause. The only row is the placed setup estimate of R12 (-12.4 ps on one
 input path, closed after the clock tree), which no sign-off check judges. The locked `cells` setting is a size ceiling at twice the first
@@ -74,11 +98,24 @@ Flat timing across levels does not apply, because the tile is one level.
 Known weaknesses, not in pending because no check of the sign-off or of the
 project measures them:
 
-- A burst of minimum-size frames into the queues of one bank starts at
-  88.8% of the two-lane rate, because commit counts the last commit and the
-  commit in progress toward its bubble requests (`+test=bank`,
-  specification section 6.4). Traffic spread over the four banks, as in the
-  start-rate windows, asks for no bubble.
+- In A0 and B0 a burst of minimum-size frames into the queues of one bank
+  starts at 88.8% of the two-lane rate, because commit counted its entries
+  two cycles late and the refill unit counted a push cycle as a wait cycle
+  (`+test=bank`, specification section 6.4). B1 fixes it.
+- The header limit is missed by one cycle in seeded runs of `+test=refill`:
+  1 of 80 seeds on A0 and 5 of 80 on B1 (`make seeds_refill`, a listed miss
+  kept outside CI). The cycle is lost in the read stream, where a held flush
+  beat holds a split packet's first item, and a burst without gaps never
+  makes it up (specification section 4.4). A0's extra bubbles gave it gaps
+  to recover in. The fix is a 512-bit register for the held beat, which no
+  ECO may add, so it is left to a later stepping.
+- B1's one-bank runs pass at exactly 100.0%, so one lost start fails them,
+  and at two lanes no bench run reaches the refill unit's request (B1 asks
+  only behind a queue command), which leaves two lines of
+  `rxe_refill.sv` uncovered; the model covers that request. The two new
+  runs and the directed commit bench are extra benches of the B1 sign-off,
+  which count for coverage and mutants, because the bench holds twelve runs
+  at most; CI runs them by `make bench_b1` and `make commit_guard`.
 - At `LANES` = 3 and 4 the back end, sized for two lanes, takes about 0.54
   starts a cycle: `start_rate_pct` reads 70.7 and 53.5, and headers reach
   20 and 23 cycles (`make lanes`, record
@@ -98,7 +135,11 @@ project measures them:
   `rxe_parse_lane.sv:127` (device bit 4, inverted four times before it is
   read, equivalent) and `rxe_csr.sv:306` (read data while `csr_rvalid` is
   low). The sign-off found `rxe_staging.sv:159` equivalent. No other
-  survivor was proved equivalent by a tool.
+  survivor was proved equivalent by a tool. B1 (r12_b1) keeps the three of
+  A0, the first at line 919 of its copy, and adds `rxe_commit.sv:939` of the
+  copy, the reset value of `cmd_probe_wait`, which is set whenever a command
+  enters its probe phase and read only there; the directed commit run gives
+  the same figures with the in-flight mutant as without.
 - With the VSS array offset by half a pitch, only the VDD pads stand within
   half a pitch of every core edge; the outermost VSS pads stand 26.55 um
   (west and east) and 32.28 um (south and north) inside it. The dense M8
@@ -108,8 +149,6 @@ project measures them:
   sign-off, because with both corners loaded it picks another reference
   register for the input budgets (record
   [runs/r11_hold_clock.rst](runs/r11_hold_clock.rst)).
-- The capacity start state of the commit-pipeline model took 283 to 295 s
-  against the model script's 300 s budget.
 - Memory timing, area and power rest on generated, typical-only views, and
   `fakeram7_256x32` is an empty cell in the GDS.
 
@@ -124,10 +163,12 @@ runs (start log, buffer walk, bank-0 capacity). The other runs the flow at
 full size through detailed routing and the GDS, with the placed-design checks
 and the sign-off command's early check beside the routing, and then the
 routed checks and the equivalence of the routed netlist with the RTL.
-`make signoff` rebuilds every stage, runs the whole sign-off command on A0,
-makes B0 by `make eco` from A0 and the sign-off's parasitics, runs the
-sign-off command on B0, and then every own check. It takes hours and runs
-outside CI.
+A third lane runs B1's benches on the patched copy, their failure on A0's
+RTL, the three- and four-lane bank runs, the directed commit run with its
+planted overflow, the planted cases of the B1 ECO checks, and B1's function
+sign-off. `make signoff` rebuilds every stage, makes B0 and B1, runs the
+whole sign-off command on all three steppings, every own check and the
+hand-off. It takes hours and runs outside CI.
 
 | Command | What it does |
 |---|---|
@@ -143,12 +184,19 @@ outside CI.
 | `make equiv equiv_bad` | routed netlist against the RTL, and a copy with a planted fault (the second outside CI) |
 | `make eco` | B0 stepping: hold and transition ECO on the routed A0 design into `build/rxe/b0/` (input `ECO_INPUT`, sign-off parasitics `ECO_SPEF_DIR`), with its own DEF, GDS, netlist and SPEF |
 | `make eco_check eco_bad equiv_b0 equiv_b0_bad` | B0 against its cell budgets on A0 and a planted bad case, and the B0 netlist against A0's with a planted fault |
-| `make handoff` | GDS, LEF abstract, netlist, slow and fast timing models and SPEF, and the SDC of each mode, for the A0 and B0 steppings, from their routed folders (`A0_BUILD`, `B0_BUILD`) |
+| `make b1_src` | B1's RTL and testbench: A0's with `eco/b1_rtl.patch` and `eco/b1_tb.patch` applied, in `build/rxe/b1/src` |
+| `make bench_b1 bench_b1_a0 lanes_b1` | every bench run on the B1 copy with the one-bank runs, the same runs failing on A0's RTL, and the bank runs at `LANES` = 3 and 4 |
+| `make commit_guard commit_guard_bad` | commit alone at one packet a cycle into one bank, and the same with the write-buffer term removed, which must overflow |
+| `make seeds_refill` | `+test=refill` over 80 seeds on A0 and B1 (a listed miss, outside CI) |
+| `make eco_b1` | B1 stepping: the patched RTL synthesized (`b1_synth`), the changed cones found (`b1_cones`) and copied into the routed B0 design, into `build/rxe/b1/` |
+| `make eco_b1_check eco_b1_bad check_frozen_except frozen_except_bad` | B1's frozen layout against B0 and a planted bad case, and the sign-off's frozen exceptions against the cells the ECO removed |
+| `make equiv_b1 equiv_b1_b0 equiv_b1_b0_bad` | B1 against the patched RTL, B1 against B0 (must differ, only at bubble requests), and a planted difference outside them |
+| `make handoff` | GDS, LEF abstract, netlist, slow and fast timing models and SPEF, and the SDC of each mode, for the A0, B0 and B1 steppings, from their routed folders (`A0_BUILD`, `B0_BUILD`, `B1_BUILD`) |
 | `make handoff_bad` | the view constraints' driving-cell skip on an SDC without driving cells (`tests/cases/`), which must stop the view |
 | `make pin_table` | `doc/pin_order.csv` from the routed DEF |
 | `make mem_views` | the memory views generated afresh in `build/mem/views`, which the sign-off compares with the committed ones |
-| `make signoff` | every stage, the whole sign-off of A0 and B0 and every own check (outside CI) |
-| `make model` | the two protocol models (needs Debian's `rumur`; outside CI) |
+| `make signoff` | every stage, the whole sign-off of A0, B0 and B1, every own check and the hand-off (outside CI) |
+| `make model` | the message model and each run of the commit-pipeline model, at A0's and B1's rules and two to four lanes (needs Debian's `rumur`; outside CI) |
 | `make picture` | the small routed picture in `runs/` |
 | `make ci` | everything CI runs |
 
@@ -162,8 +210,9 @@ The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` is signed off. Synthesis, placement and routing,
 simulation and equivalence run on the tools named, with their versions and
 the step each runs, in [tools/README.rst](tools/README.rst). OpenROAD draws
-the stage pictures and extracts the routed design, and KLayout draws the
-picture above and merges the GDS.
+the stage pictures and extracts the routed design, KLayout draws the
+picture above and merges the GDS, and Z3 proves the B0 nets that the B1 ECO
+reuses equal to the new cones' inputs. The models need Debian's `rumur`.
 The ASAP7 kit comes from the flow scripts' platform folder
 (`$FLOW_HOME/platforms/asap7`).
 
@@ -178,7 +227,7 @@ The ASAP7 kit comes from the flow scripts' platform folder
 | `constraints/` | the SDC for the `func`, `shift` and flow modes |
 | `flow/` | one Tcl script a stage and the settings by stage |
 | `handoff/` | scripts of the hand-off views of each stepping |
-| `eco/` | the B0 hold and transition ECO on the routed A0 design |
+| `eco/` | the B0 hold and transition ECO on the routed A0 design, and the B1 patches, design description and functional ECO on the routed B0 design |
 | `tools/` | tool commands, the synthesis script and hooks |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `scripts/`, `tests/` | own checks, CI script and their bad inputs |
