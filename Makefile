@@ -534,8 +534,9 @@ picture: $(BUILD)/6_final.odb flow/picture.py | $(LOGS)
 	  -rd lefs="$(CELL_LEFS) $(MACRO_LEFS)" > $(LOGS)/6_picture.log 2>&1
 	@cat $(LOGS)/6_picture.log
 
-# Every stage to the GDS, the whole sign-off run and the own checks;
-# outside CI, since the sign-off run alone takes most of an hour
+# Every stage to the GDS, the three steppings, their whole sign-offs, the
+# own checks and the hand-off; outside CI, since it takes about four and a
+# half hours
 signoff:
 	bash scripts/signoff_all.sh
 
