@@ -86,7 +86,7 @@ signs off A0, B0 and B1 together, and that run has not been made yet.
 | Mutants, coverage | the sign-off bars | 29 of 30, control 17 of 20; lines 99.8%, branches 99.7% (r12_b1) | met |
 | Directed commit run | the write-buffer term acts and is needed | 236 bubbles, at most 16 of 18 entries; with the term removed 180 room assertions (`make commit_guard commit_guard_bad`) | met |
 | Hand-off | pin table equal to A0's | `make handoff_b1`: 2,187 pins equal `doc/pin_order.csv` | met |
-| Release check | `make signoff` from a fresh clone, A0, B0 and B1 | not run | open |
+| Release check | `make signoff` from a fresh clone, A0, B0 and B1, well inside six hours | not run; the restructured run is expected to take about 4 h 30 min, with the three whole sign-offs one after another because one peaks at 36 GB of the machine's 47 GB (checked in a dry run only) | open |
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure
 and cause. The only row is the placed setup estimate of R12 (-12.4 ps on one
