@@ -64,7 +64,11 @@ reach 19 to 23 cycles, as in A0 at those lane counts. The directed commit
 run (``make commit_guard``) asks 236 bubbles and holds at most 16 of 18
 entries. With the write-buffer term removed it asks none, fills all 18,
 ``a_wb_room`` fires 180 times and 148 frames are misplaced
-(``make commit_guard_bad``).
+(``make commit_guard_bad``). The directed bench also bounds the bubbles: a
+bank asks only while its entries and the two commits on their way exceed
+three plus the bubbles on the way, and each free slot drains one entry, so
+the run must ask for fewer bubbles than it writes entries (236 for 256; A0's
+commit asks 255). This bound was added after this run's sign-off.
 
 3 ECO
 =====
@@ -195,9 +199,14 @@ only a refill behind a queue command reaches, and no run builds that case.
 The mutant survivors are listed below with their reasons.
 
 - ``rxe_commit.sv:919`` of the copy, bit 3 of commit's count of bubbles on
-  the way stuck at 0. A low count only makes commit ask more, and in the
-  sizing case it already asks once a cycle. The directed commit run gives
-  the same 236 bubbles and 16 entries with the mutant as without.
+  the way stuck at 0. A low count only makes commit ask more. This record
+  first said that the directed commit run gives the same 236 bubbles with
+  the mutant as without; that was wrong. With bit 3 held at 0 the run asks
+  332 bubbles for 256 entries, and every frame is still placed. The bubble
+  bound added to the directed bench after this sign-off catches it
+  (``make commit_flight_bad``, planted copy
+  ``tests/cases/commit_flight_bit3.patch``). The sign-off's mutant draw has
+  not been run again with the new bound.
 - ``rxe_commit.sv:939``, the reset value of ``cmd_probe_wait`` inverted. The
   register is set whenever a command enters its probe phase and read only
   there, so its reset value is never seen. The tool did not prove this

@@ -42,7 +42,7 @@ function_lane() {
 # cases of its ECO checks, and its function sign-off
 b1_lane() {
   step b1_bench make bench_b1 bench_b1_a0 lanes_b1
-  step b1_commit_guard make commit_guard commit_guard_bad
+  step b1_commit_guard make commit_guard commit_guard_bad commit_flight_bad
   step b1_planted make eco_b1_bad equiv_b1_b0_bad frozen_except_bad
   step signoff_b1_function signoff run signoff/rxe_b1.toml --only design,bench,mutants,coverage \
     --out build/signoff/ci_b1_function

@@ -346,6 +346,16 @@ module rxe_commit_guard_tb;
       fail($sformatf("%0d of %0d packets placed or misplaced", placed + misplaced, ROUNDS * QUEUE_COUNT));
     if (bubbles == 0)
       fail("no bubble was asked, so the write-buffer guard was never reached");
+
+    // Bubble bound. Each free slot drains one entry of the bank while it
+    // holds one, and a bank asks only while its entries and the two
+    // commits on their way exceed three plus the bubbles on the way, so
+    // every bubble asked has an entry of its own to drain: the burst asks
+    // for fewer bubbles than it writes entries. A count of bubbles on the
+    // way that runs low asks for more.
+    if (bubbles >= placed)
+      fail($sformatf("bubble bound: %0d bubbles asked for %0d entries written, at most %0d", bubbles, placed,
+                     placed - 1));
     finish_run();
   end
 

@@ -84,7 +84,7 @@ signs off A0, B0 and B1 together, and that run has not been made yet.
 | Setup, hold, transition | B0's: 10 ps hold uncertainty, 120 ps data nets | +23.5 ps, +8.3 ps, 107.4 ps (r12_b1) | met |
 | IR drop, DRC, power | as A0 | VDD 0.88%, VSS 1.16%; drc 3 of 3; 160.7 mW (r12_b1) | met |
 | Mutants, coverage | the sign-off bars | 29 of 30, control 17 of 20; lines 99.8%, branches 99.7% (r12_b1) | met |
-| Directed commit run | the write-buffer term acts and is needed | 236 bubbles, at most 16 of 18 entries; with the term removed 180 room assertions (`make commit_guard commit_guard_bad`) | met |
+| Directed commit run | the write-buffer term acts and is needed; fewer bubbles than entries written | 236 bubbles for 256 entries, at most 16 of 18 entries held (A0's RTL 255); with the term removed 180 room assertions; with bit 3 of the bubbles on the way held at 0, 332 bubbles, caught by the bubble bound (`make commit_guard commit_guard_bad commit_flight_bad`, bound added after r12_b1) | met |
 | Hand-off | pin table equal to A0's | `make handoff_b1`: 2,187 pins equal `doc/pin_order.csv` | met |
 | Release check | `make signoff` from a fresh clone, A0, B0 and B1, well inside six hours | not run; the restructured run is expected to take about 4 h 30 min, with the three whole sign-offs one after another because one peaks at 36 GB of the machine's 47 GB (checked in a dry run only) | open |
 
@@ -123,7 +123,9 @@ project measures them:
   meets the specification.
 - Mutant survivors. In the draw of r11_full: `rxe_commit.sv:916` (bit 3 of
   the in-flight bubble count, whose peak is 1 at two lanes, so no port check
-  can see it), `rxe_qsel.sv:277` (payload while its valid is low, gated at
+  of the tile can see it; the directed commit bench of B1, which A0's
+  released sign-off does not run, catches it on A0's commit with 367
+  bubbles for 256 entries, checked by hand once), `rxe_qsel.sv:277` (payload while its valid is low, gated at
   every use) and `rxe_qsel.sv:202` (table zeroing reported done at once
   after reset). The last one gates table writes until the 256 cycles of
   zeroing have passed, but the CSR bridge already holds every core-domain
@@ -138,8 +140,13 @@ project measures them:
   survivor was proved equivalent by a tool. B1 (r12_b1) keeps the three of
   A0, the first at line 919 of its copy, and adds `rxe_commit.sv:939` of the
   copy, the reset value of `cmd_probe_wait`, which is set whenever a command
-  enters its probe phase and read only there; the directed commit run gives
-  the same figures with the in-flight mutant as without.
+  enters its probe phase and read only there. The earlier note that the
+  directed commit run gives the same figures with the in-flight mutant was
+  wrong: with bit 3 of the count held at 0 it asks 332 bubbles for 256
+  entries, against 236. The directed bench now fails a run that asks for as
+  many bubbles as it writes entries, which catches that mutant
+  (`make commit_flight_bad`); the sign-off's mutant draw has not been run
+  again with it, so r12_b1's 29 of 30 stands.
 - With the VSS array offset by half a pitch, only the VDD pads stand within
   half a pitch of every core edge; the outermost VSS pads stand 26.55 um
   (west and east) and 32.28 um (south and north) inside it. The dense M8
@@ -186,7 +193,7 @@ hand-off. It takes hours and runs outside CI.
 | `make eco_check eco_bad equiv_b0 equiv_b0_bad` | B0 against its cell budgets on A0 and a planted bad case, and the B0 netlist against A0's with a planted fault |
 | `make b1_src` | B1's RTL and testbench: A0's with `eco/b1_rtl.patch` and `eco/b1_tb.patch` applied, in `build/rxe/b1/src` |
 | `make bench_b1 bench_b1_a0 lanes_b1` | every bench run on the B1 copy with the one-bank runs, the same runs failing on A0's RTL, and the bank runs at `LANES` = 3 and 4 |
-| `make commit_guard commit_guard_bad` | commit alone at one packet a cycle into one bank, and the same with the write-buffer term removed, which must overflow |
+| `make commit_guard commit_guard_bad commit_flight_bad` | commit alone at one packet a cycle into one bank; the same with the write-buffer term removed, which must overflow; and with bit 3 of the bubbles on the way held at 0, which must break the bubble bound |
 | `make seeds_refill` | `+test=refill` over 80 seeds on A0 and B1 (a listed miss, outside CI) |
 | `make eco_b1` | B1 stepping: the patched RTL synthesized (`b1_synth`), the changed cones found (`b1_cones`) and copied into the routed B0 design, into `build/rxe/b1/` |
 | `make eco_b1_check eco_b1_bad check_frozen_except frozen_except_bad` | B1's frozen layout against B0 and a planted bad case, and the sign-off's frozen exceptions against the cells the ECO removed |
