@@ -366,7 +366,11 @@ marked planned needs a run that the testbench does not have.
      - ``+test=bank_one`` and ``+test=bank_forty`` on the B1 copy: one-bank
        bursts of minimum-size frames with refills running, on one queue and
        on forty, each failing under 100% of the two-lane start rate, and
-       failing on A0's RTL (``make bench_b1``, ``make bench_b1_a0``)
+       failing on A0's RTL (``make bench_b1``, ``make bench_b1_a0``).
+       The refill unit alone against a reference of the rule, with its
+       wait held back by packets and queue commands at both wait limits
+       (``make refill_wait``), failing with the wait not held at its limit
+       and on A0's refill unit (``make refill_wait_bad``)
    * - B1-2
      - The commit-pipeline model's bubble rule was not the RTL's. Its need
        was the entries held after the cycle's drain, with no lane limit, so
@@ -398,6 +402,9 @@ marked planned needs a run that the testbench does not have.
        cycles later, so the term must act.
      - ``make commit_guard`` in continuous integration, and
        ``make commit_guard_bad`` with the term removed, which must fail.
+       The run also fails when a burst asks for as many bubbles as it
+       writes entries, which a low count of bubbles on the way causes
+       (``make commit_flight_bad``).
        Survivors and exclusions of the B1 sign-off are listed with their
        reasons in the README
    * - B1-5

@@ -1223,7 +1223,9 @@ A refill at the head of its bank queue waits 2 cycles before it asks for a
 bubble, and asks when its bank holds more transfers than there are bubbles on
 the way. It is written within 28 cycles of reaching the head: 2 cycles of
 wait, 14 to the first free slot and 12 more when a queue command took that
-slot, since the command's own bubble travels the same path. Four transfers
+slot, since the command's own bubble travels the same path. The bound holds
+for each write. When a transfer carries two buffers of one kind, its B
+reaches the head in the cycle after its A is written and waits afresh. Four transfers
 do not cover a full bubble wait at the refill rate of a starved bank, about
 14 transfers, so ``rfl_ready`` then goes low for every bank, which delays
 refills but never loses one. At ``LANES`` = 2 a bank is free at least every

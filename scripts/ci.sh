@@ -38,11 +38,11 @@ function_lane() {
   step capacity make capacity capacity_bad lanes_bad
 }
 
-# B1's patched copy: its benches, the directed commit run, the planted
+# B1's patched copy: its benches, the directed commit and refill runs, the planted
 # cases of its ECO checks, and its function sign-off
 b1_lane() {
   step b1_bench make bench_b1 bench_b1_a0 lanes_b1
-  step b1_commit_guard make commit_guard commit_guard_bad commit_flight_bad
+  step b1_commit_guard make commit_guard commit_guard_bad commit_flight_bad refill_wait refill_wait_bad
   step b1_planted make eco_b1_bad equiv_b1_b0_bad frozen_except_bad
   step signoff_b1_function signoff run signoff/rxe_b1.toml --only design,bench,mutants,coverage \
     --out build/signoff/ci_b1_function

@@ -90,7 +90,7 @@ step equiv_b1              side     5 "eco_b1"          make equiv_b1
 step equiv_b1_b0           side     5 "eco_b1"          make equiv_b1_b0
 step b1_planted            side     1 "eco_b1"          make check_frozen_except eco_b1_bad equiv_b1_b0_bad frozen_except_bad
 step bench_b1              side     4 "b1_src"          make bench_b1 bench_b1_a0 lanes_b1
-step commit_guard          side     2 "b1_src"          make commit_guard commit_guard_bad commit_flight_bad
+step commit_guard          side     2 "b1_src"          make commit_guard commit_guard_bad commit_flight_bad refill_wait refill_wait_bad
 step model                 side     7 ""                make model
 
 # Own checks

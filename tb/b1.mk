@@ -16,6 +16,7 @@ B1_RUN_SECONDS = 300
 B1_BENCH_OUT   = $(B1_OUTPUT)/bench
 B1_GUARD_CASE  = tests/cases/commit_guard_removed.patch
 B1_FLIGHT_CASE = tests/cases/commit_flight_bit3.patch
+B1_REFILL_CASE = tests/cases/refill_wait_not_held.patch
 
 # ==================================================================
 # Run script
@@ -231,7 +232,7 @@ case $$mode in
 esac
 endef
 
-B1_TARGETS = bench_b1 bench_b1_a0 commit_guard commit_guard_a0 commit_guard_bad commit_flight_bad lanes_b1
+B1_TARGETS = bench_b1 bench_b1_a0 commit_guard commit_guard_a0 commit_guard_bad commit_flight_bad refill_wait refill_wait_bad lanes_b1
 B1_BENCH   = bash -c "$$B1_BENCH_SCRIPT" b1.mk
 
 .PHONY: $(B1_TARGETS)
@@ -272,6 +273,20 @@ commit_flight_bad: b1_src
 	@cp $(B1_SRC)/rtl/rxe_commit.sv $(B1_OUTPUT)/commit_flight_bad/rxe_commit.sv
 	@patch -s --no-backup-if-mismatch --reject-file=- $(B1_OUTPUT)/commit_flight_bad/rxe_commit.sv $(B1_FLIGHT_CASE)
 	@$(B1_BENCH) flight_bad $(B1_OUTPUT)/commit_flight_bad $(B1_OUTPUT)/commit_flight_bad/rxe_commit.sv
+
+# The refill unit alone, its wait held back by select-stage packets and
+# queue commands, at the wait limits of two lanes and of three and four
+refill_wait: b1_src
+	@bash tb/refill_wait.sh pass $(B1_OUTPUT)/refill_wait $(B1_SRC)/rtl
+
+# The same runs with the wait no longer held at its limit, and on A0's
+# refill unit, which counts the push cycle: both must fail
+refill_wait_bad: b1_src
+	@mkdir -p $(B1_OUTPUT)/refill_wait_bad/rtl
+	@cp $(B1_SRC)/rtl/rxe_pkg.sv $(B1_SRC)/rtl/rxe_refill.sv $(B1_OUTPUT)/refill_wait_bad/rtl/
+	@patch -s --no-backup-if-mismatch --reject-file=- $(B1_OUTPUT)/refill_wait_bad/rtl/rxe_refill.sv $(B1_REFILL_CASE)
+	@bash tb/refill_wait.sh fail $(B1_OUTPUT)/refill_wait_bad $(B1_OUTPUT)/refill_wait_bad/rtl
+	@bash tb/refill_wait.sh fail $(B1_OUTPUT)/refill_wait_a0 rtl
 
 # The bank runs at three and four lanes, where headers already miss
 # their limit
