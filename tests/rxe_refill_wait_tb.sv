@@ -575,7 +575,8 @@ module rxe_refill_wait_tb #(
 
   // Case drain and summary
   task automatic end_case(int expect_bubbles, int expect_longest = ANY);
-    int waited;
+    int    waited;
+    string padded;
     waited = 0;
     while (work_left()) begin
       step();
@@ -586,8 +587,11 @@ module rxe_refill_wait_tb #(
       end
     end
     step(2);
+    padded = case_name;
+    while (padded.len() < 20)
+      padded = {padded, " "};
     $display("refill_wait: %s %3d bubbles, %4d writes, longest wait %2d (bound %2d), transfer %2d, held at limit %3d",
-             {case_name, {(20 - case_name.len()){" "}}}, case_bubbles, case_writes, case_longest, case_bound, case_longest_transfer,
+             padded, case_bubbles, case_writes, case_longest, case_bound, case_longest_transfer,
              case_limit_held);
     if (expect_bubbles != ANY && case_bubbles != expect_bubbles)
       fail($sformatf("%0d bubbles asked, expected %0d", case_bubbles, expect_bubbles));
