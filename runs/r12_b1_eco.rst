@@ -205,8 +205,10 @@ The mutant survivors are listed below with their reasons.
   332 bubbles for 256 entries, and every frame is still placed. The bubble
   bound added to the directed bench after this sign-off catches it
   (``make commit_flight_bad``, planted copy
-  ``tests/cases/commit_flight_bit3.patch``). The sign-off's mutant draw has
-  not been run again with the new bound.
+  ``tests/cases/commit_flight_bit3.patch``). The sign-off's draw, run
+  again with coverage alone at commit 4cc76fd, still counts it as a
+  survivor, because its mutant runs switch mutants in the flattened tile
+  and the directed bench instantiates commit alone.
 - ``rxe_commit.sv:939``, the reset value of ``cmd_probe_wait`` inverted. The
   register is set whenever a command enters its probe phase and read only
   there, so its reset value is never seen. The tool did not prove this
@@ -225,9 +227,14 @@ The mutant survivors are listed below with their reasons.
   single lost start fails them. About a quarter of the frames of
   ``+test=bank_one`` are dropped, because one queue cannot be refilled that
   fast, and count as starts.
-- At two lanes no bench run reaches the refill unit's request, which B1
-  makes only behind a queue command, and the write-buffer term of commit's
-  need is reached only by the directed commit run. The model covers both.
+- At two lanes no tile-level bench run reaches the refill unit's request,
+  which B1 makes only behind a queue command, and the write-buffer term of
+  commit's need is reached only by the directed commit run. The model
+  covers both. After this run a directed bench of the refill unit alone
+  was added (``make refill_wait``). With it as an extra bench, the B1
+  coverage reads 100% of 2,099 lines and 782 branches (coverage and
+  mutants alone at commit 4cc76fd; mutants 29 of 30 and 17 of 20, the same
+  four survivors).
 - Seeded runs of ``+test=refill`` exceed the header limit by one cycle at 1
   of 80 seeds on A0 and 5 of 80 on B1 (``make seeds_refill``, a listed
   miss). The lost cycle is in the read stream, where a held flush beat

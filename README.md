@@ -83,7 +83,7 @@ signs off A0, B0 and B1 together, and that run has not been made yet.
 | Equivalence | B1 = patched RTL; B1 differs from B0 only at bubble requests | proved (`make equiv_b1`, and equiv of r12_b1 with the patched RTL's netlist); 18 differing points, all bubble-request registers (`make equiv_b1_b0`) | met |
 | Setup, hold, transition | B0's: 10 ps hold uncertainty, 120 ps data nets | +23.5 ps, +8.3 ps, 107.4 ps (r12_b1) | met |
 | IR drop, DRC, power | as A0 | VDD 0.88%, VSS 1.16%; drc 3 of 3; 160.7 mW (r12_b1) | met |
-| Mutants, coverage | the sign-off bars | 29 of 30, control 17 of 20; lines 99.8%, branches 99.7% (r12_b1) | met |
+| Mutants, coverage | the sign-off bars | 29 of 30, control 17 of 20; lines 99.8%, branches 99.7% (r12_b1); with the directed refill bench, lines and branches 100% (b1_benches, commit 4cc76fd, coverage and mutants alone) | met |
 | Directed commit run | the write-buffer term acts and is needed; fewer bubbles than entries written | 236 bubbles for 256 entries, at most 16 of 18 entries held (A0's RTL 255); with the term removed 180 room assertions; with bit 3 of the bubbles on the way held at 0, 332 bubbles, caught by the bubble bound (`make commit_guard commit_guard_bad commit_flight_bad`, bound added after r12_b1) | met |
 | Hand-off | pin table equal to A0's | `make handoff_b1`: 2,187 pins equal `doc/pin_order.csv` | met |
 | Release check | `make signoff` from a fresh clone, A0, B0 and B1, well inside six hours | not run; the restructured run is expected to take about 4 h 30 min, with the three whole sign-offs one after another because one peaks at 36 GB of the machine's 47 GB (checked in a dry run only) | open |
@@ -109,13 +109,19 @@ project measures them:
   makes it up (specification section 4.4). A0's extra bubbles gave it gaps
   to recover in. The fix is a 512-bit register for the held beat, which no
   ECO may add, so it is left to a later stepping.
-- B1's one-bank runs pass at exactly 100.0%, so one lost start fails them,
-  and at two lanes no bench run reaches the refill unit's request (B1 asks
-  only behind a queue command), which leaves two lines of
-  `rxe_refill.sv` uncovered; the model covers that request. The two new
-  runs and the directed commit bench are extra benches of the B1 sign-off,
-  which count for coverage and mutants, because the bench holds twelve runs
-  at most; CI runs them by `make bench_b1` and `make commit_guard`.
+- B1's one-bank runs pass at exactly 100.0%, so one lost start fails them.
+  At two lanes no tile-level bench run reaches the refill unit's request
+  (B1 asks only behind a queue command), so r12_b1 left two lines of
+  `rxe_refill.sv` uncovered. A directed bench of the refill unit alone,
+  checked cycle by cycle against the rule at both wait limits, now reaches
+  them (`make refill_wait`, failing on a planted copy and on A0's refill
+  by `make refill_wait_bad`). With it the B1 coverage reads 100% of lines
+  and branches, and 99.7% and 99.6% by the tile's bench alone (run
+  b1_benches at commit 4cc76fd). The two new runs and the directed commit
+  and refill benches are extra benches of the B1 sign-off, because the
+  bench holds twelve runs at most. They count for coverage, and the
+  one-bank runs for mutants too. CI runs them by `make bench_b1`,
+  `make commit_guard` and `make refill_wait`.
 - At `LANES` = 3 and 4 the back end, sized for two lanes, takes about 0.54
   starts a cycle: `start_rate_pct` reads 70.7 and 53.5, and headers reach
   20 and 23 cycles (`make lanes`, record
@@ -145,8 +151,11 @@ project measures them:
   wrong: with bit 3 of the count held at 0 it asks 332 bubbles for 256
   entries, against 236. The directed bench now fails a run that asks for as
   many bubbles as it writes entries, which catches that mutant
-  (`make commit_flight_bad`); the sign-off's mutant draw has not been run
-  again with it, so r12_b1's 29 of 30 stands.
+  (`make commit_flight_bad`). The sign-off's draw still counts it as a
+  survivor (run b1_benches at commit 4cc76fd, 29 of 30 and 17 of 20 again),
+  because its mutant runs switch mutants in the flattened tile and the
+  directed bench instantiates commit alone, so unit benches count for
+  coverage only. No tile-level run at two lanes reaches bit 3.
 - With the VSS array offset by half a pitch, only the VDD pads stand within
   half a pitch of every core edge; the outermost VSS pads stand 26.55 um
   (west and east) and 32.28 um (south and north) inside it. The dense M8
@@ -194,6 +203,7 @@ hand-off. It takes hours and runs outside CI.
 | `make b1_src` | B1's RTL and testbench: A0's with `eco/b1_rtl.patch` and `eco/b1_tb.patch` applied, in `build/rxe/b1/src` |
 | `make bench_b1 bench_b1_a0 lanes_b1` | every bench run on the B1 copy with the one-bank runs, the same runs failing on A0's RTL, and the bank runs at `LANES` = 3 and 4 |
 | `make commit_guard commit_guard_bad commit_flight_bad` | commit alone at one packet a cycle into one bank; the same with the write-buffer term removed, which must overflow; and with bit 3 of the bubbles on the way held at 0, which must break the bubble bound |
+| `make refill_wait refill_wait_bad` | the refill unit alone against a reference of B1's request rule at the wait limits of 3 and 2, and the same on a copy whose wait is not held at its limit and on A0's refill unit, which must fail |
 | `make seeds_refill` | `+test=refill` over 80 seeds on A0 and B1 (a listed miss, outside CI) |
 | `make eco_b1` | B1 stepping: the patched RTL synthesized (`b1_synth`), the changed cones found (`b1_cones`) and copied into the routed B0 design, into `build/rxe/b1/` |
 | `make eco_b1_check eco_b1_bad check_frozen_except frozen_except_bad` | B1's frozen layout against B0 and a planted bad case, and the sign-off's frozen exceptions against the cells the ECO removed |
