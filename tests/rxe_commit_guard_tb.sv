@@ -117,42 +117,45 @@ module rxe_commit_guard_tb;
       finish_run();
     end
 
-    // Bubble path
-    if (bubble_req === 1'b1) begin
-      hole_due[cycle + BUBBLE_PATH - 1] = 1'b1;
-      if (burst_on)
-        bubbles++;
-    end
+    // Outputs mean nothing before reset has acted
+    if (rst === 1'b0) begin
+      // Bubble path
+      if (bubble_req === 1'b1) begin
+        hole_due[cycle + BUBBLE_PATH - 1] = 1'b1;
+        if (burst_on)
+          bubbles++;
+      end
 
-    // Select stage
-    in_valid = 1'b0;
-    in       = '0;
-    if (hole_due.exists(cycle)) begin
-      hole_due.delete(cycle);
-      if (burst_on)
-        holes++;
-    end
-    else if (burst_on && to_send.size() > 0) begin
-      packet                    = to_send.pop_front();
-      in_valid                  = 1'b1;
-      in.queue                  = 10'(packet.queue);
-      in.parse.device           = 5'd0;
-      in.parse.length           = 16'd64;
-      in.parse.split_offset     = (packet.round < SPLIT_ROUNDS && !packet.probe) ? 8'(SPLIT_OFFSET) : 8'd0;
-      in.parse.report_enable    = 1'b1;
-      in.parse.report           = REPORT_UDPV4;
-      in.parse.hash             = packet.hash;
-      in_pipe.push_back(packet);
-    end
+      // Select stage
+      in_valid = 1'b0;
+      in       = '0;
+      if (hole_due.exists(cycle)) begin
+        hole_due.delete(cycle);
+        if (burst_on)
+          holes++;
+      end
+      else if (burst_on && to_send.size() > 0) begin
+        packet                    = to_send.pop_front();
+        in_valid                  = 1'b1;
+        in.queue                  = 10'(packet.queue);
+        in.parse.device           = 5'd0;
+        in.parse.length           = 16'd64;
+        in.parse.split_offset     = (packet.round < SPLIT_ROUNDS && !packet.probe) ? 8'(SPLIT_OFFSET) : 8'd0;
+        in.parse.report_enable    = 1'b1;
+        in.parse.report           = REPORT_UDPV4;
+        in.parse.hash             = packet.hash;
+        in_pipe.push_back(packet);
+      end
 
-    // Entries held
-    if ($countones(dut.wb_valid) > most_held) begin
-      most_held       = $countones(dut.wb_valid);
-      most_held_cycle = cycle;
-    end
+      // Entries held
+      if ($countones(dut.wb_valid) > most_held) begin
+        most_held       = $countones(dut.wb_valid);
+        most_held_cycle = cycle;
+      end
 
-    if (place_valid === 1'b1)
-      check_place();
+      if (place_valid === 1'b1)
+        check_place();
+    end
   end
 
   // ================================================================
