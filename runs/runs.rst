@@ -210,6 +210,16 @@ option, from the whole sign-off runs of R12 (A0) and of its B0 stepping.
      - 0
      - 103,490 / 134,027 instances (routed)
      - r12_b1_eco.rst
+   * - R12 release 1.1
+     - ``make signoff`` in a fresh clone of e9465e7: R12, B0 and B1 rebuilt, three whole sign-offs, 4 h 56 min
+     - routed, GDS, SIGNOFF PASS for r12_a0, r12_b0, r12_b1
+     - +23.7, +23.6, +23.5 (sign-off)
+     - 0
+     - +4.4, +8.3, +8.3 (sign-off)
+     - not routed in full
+     - 0
+     - as R12, R12 B0 and R12 B1
+     - r12_release_1_1.rst
 
 R8: scan chains and the scan-enable tree
 ========================================

@@ -64,15 +64,26 @@ the rest come from the flow's reports and the project's own scripts.
 
 **Release 1.0**: A0 is R12 of commit 42c508f, B0 is `make eco` of commit 17b2d46 on it with the sign-off configuration of commit 3accc18; both are signed off as above.
 
-The B1 stepping is **signed off** in this checkout, and release 1.1 is
-**not yet marked**. B1 is B0 of R12 with the bubble rules of commit and the
-refill unit fixed by a functional ECO (`make eco_b1` of commit 45365d6), so
+The B1 stepping is **signed off**. B1 is B0 of R12 with the bubble rules
+of commit and the refill unit fixed by a functional ECO (`make eco_b1`), so
 that bursts of minimum-size frames into the queues of one bank start at the
-full two-lane rate. Its whole sign-off gave SIGNOFF PASS for `rxe_b1` (run
-r12_b1, 29 checks passed, the lock included), with B0's figures. The run is
-recorded in [runs/r12_b1_eco.rst](runs/r12_b1_eco.rst). Release 1.1 needs
-`make signoff` from a fresh clone beside the locked limits, which builds and
-signs off A0, B0 and B1 together, and that run has not been made yet.
+full two-lane rate. Its record is [runs/r12_b1_eco.rst](runs/r12_b1_eco.rst).
+
+**Release 1.1** is commit e9465e7: A0 and B0 as in release 1.0, and B1.
+`make signoff` in a fresh clone of e9465e7, placed beside the locked limits,
+with an empty HOME, `THREADS` = 8 and `SIGNOFF_JOBS` = 4, rebuilt every
+stage and gave SIGNOFF PASS for `rxe`, `rxe_b0` and `rxe_b1` (runs r12_a0,
+r12_b0 and r12_b1, 29 checks passed each, the lock check included), and all
+27 of its steps passed, in 4 h 56 min (17,784 s). Every figure equals the
+earlier runs of the same names, and the rows that `--record` wrote equal
+[runs/signoff.csv](runs/signoff.csv). The run is recorded in
+[runs/r12_release_1_1.rst](runs/r12_release_1_1.rst). Later commits add
+the directed refill bench and the bubble bound of the directed commit run,
+which change B1's sign-off configuration by two extra benches and no design
+file; they are not part of release 1.1.
+
+The B1 figures below name their runs. Those of r12_b1 were the same in the
+release check of commit e9465e7 and in the first B1 sign-off.
 
 | B1 figure | Specification or bound | B1 (`make eco_b1` on B0 of R12) | State |
 |---|---|---|---|
@@ -86,7 +97,7 @@ signs off A0, B0 and B1 together, and that run has not been made yet.
 | Mutants, coverage | the sign-off bars | 29 of 30, control 17 of 20; lines 99.8%, branches 99.7% (r12_b1); with the directed refill bench, lines and branches 100% (b1_benches, commit 4cc76fd, coverage and mutants alone) | met |
 | Directed commit run | the write-buffer term acts and is needed; fewer bubbles than entries written | 236 bubbles for 256 entries, at most 16 of 18 entries held (A0's RTL 255); with the term removed 180 room assertions; with bit 3 of the bubbles on the way held at 0, 332 bubbles, caught by the bubble bound (`make commit_guard commit_guard_bad commit_flight_bad`, bound added after r12_b1) | met |
 | Hand-off | pin table equal to A0's | `make handoff_b1`: 2,187 pins equal `doc/pin_order.csv` | met |
-| Release check | `make signoff` from a fresh clone, A0, B0 and B1, well inside six hours | not run; the restructured run is expected to take about 4 h 30 min, with the three whole sign-offs one after another because one peaks at 36 GB of the machine's 47 GB (checked in a dry run only) | open |
+| Release check | `make signoff` from a fresh clone, A0, B0 and B1, well inside six hours | SIGNOFF PASS for all three and 27 of 27 steps in 4 h 56 min at commit e9465e7 (sign-offs 5,221 s, 5,244 s and 6,395 s, one after another because one peaks at 36 GB of the machine's 47 GB) | met, with 64 min to spare |
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure
 and cause. The only row is the placed setup estimate of R12 (-12.4 ps on one
