@@ -71,20 +71,20 @@ step b1_src                -        1 ""                make b1_src
 step b1_synth              -        6 "b1_src"          make b1_synth
 
 # A0's whole sign-off, and its extraction alone at one tool at a time
-step signoff_a0            signoff 85 "flow"            signoff run signoff/rxe.toml -j "$jobs" --record --out "$a0_out"
+step signoff_a0            signoff 87 "flow"            signoff run signoff/rxe.toml -j "$jobs" --record --out "$a0_out"
 if [ "$spef_from" = parasitics_a0 ]; then
   step parasitics_a0       side    46 "flow"            signoff run signoff/rxe.toml --only parasitics -j 1 --out "$spef_out"
 fi
 
 # B0: hold and slew ECO of A0, its checks and whole sign-off
 step eco                   side     4 "$spef_from"      make eco
-step signoff_b0            signoff 85 "eco"             signoff run signoff/rxe_b0.toml -j "$jobs" --record --out build/signoff/rxe_b0
+step signoff_b0            signoff 87 "eco"             signoff run signoff/rxe_b0.toml -j "$jobs" --record --out build/signoff/rxe_b0
 step eco_b1                side    10 "eco b1_synth"    make eco_b1
 step eco_check             side     1 "eco"             make eco_check
 step equiv_b0              side     5 "eco"             make equiv_b0
 
 # B1: functional ECO of B0, its checks and whole sign-off
-step signoff_b1            signoff 85 "eco_b1"          signoff run signoff/rxe_b1.toml -j "$jobs" --record --out build/signoff/rxe_b1
+step signoff_b1            signoff 107 "eco_b1"         signoff run signoff/rxe_b1.toml -j "$jobs" --record --out build/signoff/rxe_b1
 step eco_b1_check          side     1 "eco_b1"          make eco_b1_check
 step equiv_b1              side     5 "eco_b1"          make equiv_b1
 step equiv_b1_b0           side     5 "eco_b1"          make equiv_b1_b0
