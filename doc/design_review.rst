@@ -17,7 +17,8 @@ DR13 to DR18 from the review of the revised plan, and rows DR19 to DR24 from
 the message model and the commit-pipeline model of the buffer-placement
 protocol. Rows DR25 to DR27 were found in layout runs and seeded bench
 runs, and row DR28 in the sign-off of run R9. Rows B1-1 to B1-5 come from
-the review of the B1 stepping's plan. Testbench runs are named by their plusargs. For rows DR19 to DR24
+the review of the B1 stepping's plan, and rows C0-1 to C0-5 from the review
+of the C0 stepping's plan. Testbench runs are named by their plusargs. For rows DR19 to DR24
 the testbench case is given with the run that is to hold it, and a case
 marked planned needs a run that the testbench does not have.
 
@@ -416,6 +417,62 @@ marked planned needs a run that the testbench does not have.
        own synthesized netlist as the equivalence reference, and its frozen
        items are taken against B0's DEF without logic.
      - ``signoff validate`` and the whole sign-off of B1
+   * - C0-1
+     - Four whole sign-offs do not fit a session of six hours. Release 1.1
+       took 787 s of flow and sign-offs of 5,221, 5,244 and 6,395 s one
+       after another (17,784 s in all); a fourth at A0's length gives
+       22,868 s. Two at once need over 64 GB of the machine's 47 GB.
+     - high
+     - ``make signoff`` signs off A0, B0 and C0 by whole runs. B1 is rebuilt
+       by its ECO with its proofs, frozen check and benches, and its whole
+       sign-off is a target of its own, last run for release 1.1.
+     - The ``make signoff`` run of release 2.0, with its durations
+   * - C0-2
+     - A0, B0 and B1 would be called signed off while the seeded refill run,
+       one of the project's own checks, fails on them (A0 1 of 80 seeds, B1
+       5 of 80), and the fix reaches only C0.
+     - high
+     - The miss stands in ``signoff/pending`` under the project key
+       ``header_limit_seeds`` with its figures, and the README's status and
+       target table and the integration notes' errata say it for A0, B0 and
+       B1.
+     - ``make seeds_refill`` on A0 and B1, and ``make check_pending_seeds``,
+       which fails when a stepping misses and the row is absent (and
+       ``make pending_seeds_bad``)
+   * - C0-3
+     - The area does not fit the fixed outline. A0 routes at 62.80%, 154 um2
+       under the 63% ceiling. The 512 scan flops of the fix (186.6 um2), its
+       wider select (22.4 um2) and B0's 4,245 hold buffers (309.5 um2) give
+       63.47%, and B0's constraints under the flow's 25% slew margin would
+       aim data nets at 90 ps and add more.
+     - high
+     - C0's flow sets its hold and slew margins against C0's own limits and
+       the measured gap between the flow and the sign-off, and a trial C0
+       through routing measures each source of area before a flow is
+       chosen.
+     - Trial run record with utilization and area by source, and
+       ``make check_targets`` on C0's routed database
+   * - C0-4
+     - Nothing compares C0's floorplan with A0's. The floorplan check reads
+       one DEF with no reference, so two swapped cache macros, a staging
+       macro 20 um east or every cache macro flipped pass, and bump pads are
+       not read.
+     - medium
+     - ``[frozen]`` in ``rxe_c0.toml`` holds pins, pin order and outline to
+       A0's DEF, and the floorplan check takes A0's DEF as a reference for
+       memory places and orientations and for the bump pads.
+     - The sign-off's frozen check, ``make check_floorplan_reference`` on
+       C0, and ``make floorplan_reference_bad`` with a moved staging macro,
+       two swapped cache macros, a flipped macro and a moved pad
+   * - C0-5
+     - "At most 18 cycles in every case" is false at three and four lanes,
+       where the back end is sized for two lanes: B1's runs there reach 19
+       to 23 cycles, a cause that the read-stream fix does not touch.
+     - medium
+     - The derivation, the directed run and the erratum's fix are stated for
+       ``LANES`` = 2, and the miss at three and four lanes stays listed with
+       its figures.
+     - ``make lanes_c0`` on C0's copy, with its figures in the C0 record
 
 2 Smaller points
 ================

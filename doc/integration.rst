@@ -884,10 +884,8 @@ The following items are open at R12 and its steppings.
   stored entry on (Zavijava-RXE Specification, section 6.4). Traffic spread
   over the four banks asks for none. B1 is the fix and starts such bursts at
   the full two-lane rate (section 9).
-- In a burst without gaps a held flush beat can delay a later header by one
-  cycle, to 19 cycles (Zavijava-RXE Specification, section 4.4). It was
-  seen in seeded runs of ``+test=refill`` at 1 of 80 seeds in A0 and B0 and
-  at 5 of 80 in B1, and its fix needs a register that an ECO cannot add.
+- A0, B0 and B1 miss the header limit by one cycle in one case (section
+  12).
 - ``LANES`` = 3 and 4 meet neither the start rate nor the header limit
   (section 7), and only ``LANES`` = 2 has been built and checked.
 - Memory timing, area and power are typical-only estimates, derated by 10%
@@ -950,3 +948,40 @@ reruns the flow.
 ``HANDOFF`` the output folder. B0 is handed off with its own constraints,
 ``constraints/rxe_b0.sdc``. The ECO takes A0's parasitics from A0's
 sign-off in ``build/signoff/rxe`` (``ECO_SPEF_DIR``).
+
+12 Errata
+=========
+
+12.1 Header write one cycle late in A0, B0 and B1
+-------------------------------------------------
+
+In A0, B0 and B1 a header can start its write in cycle 19 after its header
+window, one cycle past the limit of 18 cycles of the Zavijava-RXE Interface
+Specification, section 4.3. The beats themselves, their addresses and the
+completions are correct. Only the time of the first write beat is late.
+
+The case needs all of the following at ``LANES`` = 2, with both write ports
+ready:
+
+- a packet's last item whose flush beat finds no free write slot and is
+  held in the data packer, such as a 64-byte split frame with a split offset
+  of 45 to 63, whose two header beats take both slots,
+- next, a split packet whose first item carries two header beats and no
+  data beat of its own (split offset 45 to 63 and a frame of more than 64
+  bytes), which waits one cycle behind the held beat,
+- frames arriving without a gap at the ingress from then on, so that the
+  read stream never makes up the cycle, and a later frame whose header
+  already takes the 18 cycles of a burst.
+
+Seeded runs of ``+test=refill`` (``make seeds_refill``) show it at 1 of 80
+seeds on A0 and 5 of 80 on B1, each time by one cycle and never by more.
+B0 has A0's function. B1 asks for fewer bubbles than A0, so its bursts
+have fewer gaps in which the stream can catch up. The directed run
+``+test=held_flush`` builds the case and gives 19 cycles on A0 and on B1
+(``make held_flush_bad``).
+
+The fix is a register of its own for the held flush beat, 512 flops that
+an ECO may not add. The C0 stepping carries it and meets the limit at
+``LANES`` = 2 (section 9). At three and four lanes the limit is missed for
+another cause in every stepping (section 7).
+

@@ -115,22 +115,92 @@ def check_integrity(path, pending):
     return failures
 
 
+# Seeded runs of the header limit: the steppings whose miss the open item
+# names, and those that must pass every seed
+SEEDS_KEY      = "header_limit_seeds"
+SEEDS_LISTED   = ("a0", "b1")
+SEEDS_CLEAN    = ("c0",)
+SEEDS_LINE     = re.compile(r"^(\w+) (\w+): (\d+) of (\d+) seeds pass(?:, failing seeds ([\d ]+))?, "
+                            r"(\d+) failing otherwise than by a late header$")
+
+
+def check_seeds(path, pending, clean_only=False):
+    try:
+        with open(path) as handle:
+            lines = [line.rstrip("\n") for line in handle if line.strip()]
+    except FileNotFoundError:
+        print(f"FAIL  {path} does not exist")
+        return 1
+    failures = 0
+    results = {}
+    for line in lines:
+        match = SEEDS_LINE.match(line)
+        if not match:
+            print(f"FAIL  {SEEDS_KEY:<24} unparsed line in {path}: {line}")
+            failures += 1
+            continue
+        step, test, passed, total, _, other = match.groups()
+        results[step] = (test, int(total) - int(passed), int(total), int(other))
+    missed = 0
+    if clean_only and not any(step in results for step in SEEDS_CLEAN):
+        print(f"FAIL  {SEEDS_KEY:<24} no line of {' or '.join(SEEDS_CLEAN)} in {path}")
+        return failures + 1
+    for step in () if clean_only else SEEDS_LISTED:
+        if step not in results:
+            print(f"FAIL  {SEEDS_KEY:<24} no {step} line in {path}")
+            failures += 1
+            continue
+        test, failed, total, other = results[step]
+        if other:
+            print(f"FAIL  {SEEDS_KEY:<24} {step} {test}: {other} of {total} seeds fail otherwise than by a late header")
+            failures += 1
+        missed += failed
+        print(f"      {SEEDS_KEY:<24} {step} {test}: {failed} of {total} seeds with a late header")
+    for step in SEEDS_CLEAN:
+        if step in results:
+            test, failed, total, other = results[step]
+            status = "FAIL" if failed else "PASS"
+            failures += status == "FAIL"
+            print(f"{status}  {SEEDS_KEY:<24} {step} {test}: {failed} of {total} seeds fail, none may")
+    if clean_only:
+        return failures
+    listed = SEEDS_KEY in pending
+    if missed and not listed:
+        status, note = "FAIL", "not listed as open"
+    elif not missed and listed:
+        status, note = "FAIL", "met, so its open item must be removed"
+    else:
+        status, note = "PASS", "listed as open" if listed else "met"
+    failures += status == "FAIL"
+    print(f"{status}  {SEEDS_KEY:<24} {missed} seeds with a late header on {' and '.join(SEEDS_LISTED)} ({note})")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--report")
+    parser.add_argument("--seeds", help="summary of a seeded run of the header limit")
+    parser.add_argument("--clean-only", action="store_true", help="judge only the steppings that must pass every seed")
     parser.add_argument("--routed")
     parser.add_argument("--integrity")
     parser.add_argument("--pending", required=True)
     args = parser.parse_args()
 
     pending = read_pending(args.pending)
+    if not args.report and not args.seeds:
+        parser.error("give --report, --seeds or both")
+    failures = 0
+    if args.seeds:
+        failures += check_seeds(args.seeds, pending, args.clean_only)
+    if not args.report:
+        print(f"{failures} failed")
+        return 1 if failures else 0
     try:
         figures = read_report(args.report)
     except FileNotFoundError:
         print(f"FAIL  {args.report} does not exist")
         return 1
 
-    failures = 0
     for key, label in FIGURES:
         if label not in figures:
             print(f"FAIL  {key:<20} no '{label}' line in {args.report}")

@@ -36,6 +36,10 @@ expect_failure check_pending_router_drc "router_drc               3 markers (not
 expect_failure check_pending_unrouted "FAIL  unrouted_nets            3 (not listed" \
   python3 scripts/check_pending.py --report tests/cases/place_timing_met.txt \
   --integrity tests/cases/integrity_unrouted.txt --pending tests/cases/pending_empty
+expect_failure check_pending_seeds_unlisted "FAIL  header_limit_seeds       1 seeds with a late header on a0 and b1 (not listed" \
+  python3 scripts/check_pending.py --seeds tests/cases/seeds_summary_missed.txt --pending tests/cases/pending_empty
+expect_failure check_pending_seeds_c0 "FAIL  header_limit_seeds       c0 refill: 1 of 400 seeds fail" \
+  python3 scripts/check_pending.py --seeds tests/cases/seeds_summary_c0_missed.txt --pending signoff/pending --clean-only
 expect_failure check_floorplan_wrong_pin "FAIL  pin_side               wr0_valid west" \
   python3 scripts/check_floorplan.py tests/cases/floorplan_wrong_pin.def --lef mem/rxe_sp_256x64.lef
 

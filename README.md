@@ -22,6 +22,17 @@ and the bump pads of both rails.
 
 ## Status
 
+A0, B0 and B1 each gave SIGNOFF PASS, but none of them is signed off clean
+against the specification: the seeded refill run, one of the project's own
+checks, finds a header write starting in cycle 19 after its window, one
+cycle past the 18-cycle limit, at 1 of 80 seeds on A0 (and B0, which has
+A0's function) and 5 of 80 on B1. The miss stands in
+[signoff/pending](signoff/pending) as `header_limit_seeds` and is an
+erratum of those steppings in
+[doc/integration.rst](doc/integration.rst), section 12. Its fix needs a
+512-bit register that no ECO may add and goes into the C0 stepping, which
+is built again from synthesis on A0's floorplan.
+
 The A0 stepping is **signed off**. `make signoff`, run in a fresh clone of
 commit 42c508f with an empty HOME, rebuilt every stage from synthesis
 (run R12) and the whole sign-off command gave SIGNOFF PASS for `rxe` (run
@@ -55,7 +66,7 @@ the rest come from the flow's reports and the project's own scripts.
 | Hold buffers | B0: A0's and B0's under 7% of cell area | 4,541 buffers, 1.60% | 8,786, 3.00% | met |
 | ECO budgets | under 4% added, under 3% moved or resized, no flop | | 3.29% added, 1 resized (0.00%), no flop, memories unmoved | met |
 | Scan chains | 16 within 5% | 16 chains of 1,794 flops, two lockup latches; shift run passes | frozen | met |
-| Header window to header write | at most 18 cycles | 18 at most in every bench run, `+test=walk` included | same netlist function | met |
+| Header window to header write | at most 18 cycles | 19 in seeded `+test=refill` runs at 1 of 80 seeds (`make seeds_refill`), and in the directed run `+test=held_flush` (`make held_flush_bad`); 18 at most in every run of the sign-off's bench | same function as A0, 1 of 80 | missed; B1 5 of 80 |
 | beat_rate_pct, start_rate_pct | 100, 100 | 100.0, 100.0 (workload run of r12_a0) | 100.0, 100.0 | met |
 | Bench, mutants, coverage | the sign-off bars | 16 of 16 bench items; mutants 29 of 30, control 18 of 20; coverage 100% of lines and branches (r12_a0) | same | met |
 | Equivalence | proved | routed netlist against the RTL (r12_a0, and `make equiv`); planted fault found by a counterexample (`make equiv_bad`) | B0 against A0 proved; planted fault found | met |
@@ -100,8 +111,11 @@ release check of commit e9465e7 and in the first B1 sign-off.
 | Release check | `make signoff` from a fresh clone, A0, B0 and B1, well inside six hours | SIGNOFF PASS for all three and 27 of 27 steps in 4 h 56 min at commit e9465e7 (sign-offs 5,221 s, 5,244 s and 6,395 s, one after another because one peaks at 36 GB of the machine's 47 GB) | met, with 64 min to spare |
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure
-and cause. The only row is the placed setup estimate of R12 (-12.4 ps on one
-input path, closed after the clock tree), which no sign-off check judges. The locked `cells` setting is a size ceiling at twice the first
+and cause. There are two rows, which no sign-off check judges: the placed
+setup estimate of R12 (-12.4 ps on one input path, closed after the clock
+tree) and the header-limit miss of A0, B0 and B1 (`header_limit_seeds`,
+1 of 80 seeds on A0 and 5 of 80 on B1, held to the seeded run's figures by
+`make check_pending_seeds`). The locked `cells` setting is a size ceiling at twice the first
 estimate, so the project's targets script, not the sign-off's size check,
 holds the tile to its planned size of about 125,000 placed cells within 10%.
 Flat timing across levels does not apply, because the tile is one level.
@@ -113,13 +127,6 @@ project measures them:
   starts at 88.8% of the two-lane rate, because commit counted its entries
   two cycles late and the refill unit counted a push cycle as a wait cycle
   (`+test=bank`, specification section 6.4). B1 fixes it.
-- The header limit is missed by one cycle in seeded runs of `+test=refill`:
-  1 of 80 seeds on A0 and 5 of 80 on B1 (`make seeds_refill`, a listed miss
-  kept outside CI). The cycle is lost in the read stream, where a held flush
-  beat holds a split packet's first item, and a burst without gaps never
-  makes it up (specification section 4.4). A0's extra bubbles gave it gaps
-  to recover in. The fix is a 512-bit register for the held beat, which no
-  ECO may add, so it is left to a later stepping.
 - B1's one-bank runs pass at exactly 100.0%, so one lost start fails them.
   At two lanes no tile-level bench run reaches the refill unit's request
   (B1 asks only behind a queue command), so r12_b1 left two lines of
