@@ -29,11 +29,11 @@ all: place
 # Each stage reruns when the content of its inputs or settings changes
 stamp = scripts/stamp.sh $@
 
-SYNTH_INPUTS   = $(SYNTH_SCRIPT) $(SDC_FILE) $(RTL_FILES) $(LIBS_SLOW) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+SYNTH_INPUTS   = $(SYNTH_SCRIPT) $(SDC_FILE) $(SDC_INCLUDES) $(RTL_FILES) $(LIBS_SLOW) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 SYNTH_SETTINGS = $(DESIGN) $(LANES) $(THREADS) $(SYNTH_KEEP) $(SYNTH_DONT_USE) $(SYNTH_REGISTER_ARRAY_BITS) $(CLOCK_GATE) \
                  $(CLOCK_GATE_MIN) $(TIE_LOW) $(TIE_HIGH) $(SDC_MODE) $(TOOL_VERSIONS)
 
-LAYOUT_INPUTS   = flow/load.tcl $(PNR_HOOKS) $(SDC_FILE) $(LIBS_SLOW) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+LAYOUT_INPUTS   = flow/load.tcl $(PNR_HOOKS) $(SDC_FILE) $(SDC_INCLUDES) $(LIBS_SLOW) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
                   $(KIT)/setRC.tcl
 LAYOUT_SETTINGS = $(DESIGN) $(THREADS) $(SITE) $(DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(SDC_MODE) $(PNR_VERSION)
 
@@ -71,7 +71,7 @@ $(STAMPS)/place_image: $(BUILD)/3_2_detail_place.odb FORCE
 	@$(stamp) flow/image.tcl $(BUILD)/3_2_detail_place.def $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --
 
 # Stages from the clock tree on read both corners
-ROUTE_INPUTS    = flow/load_corners.tcl $(PNR_HOOKS) $(SDC_FILE) $(LIBS_SLOW) $(LIBS_FAST) $(TECH_LEF) \
+ROUTE_INPUTS    = flow/load_corners.tcl $(PNR_HOOKS) $(SDC_FILE) $(SDC_INCLUDES) $(LIBS_SLOW) $(LIBS_FAST) $(TECH_LEF) \
                   $(CELL_LEFS) $(MACRO_LEFS) $(KIT)/setRC.tcl
 ROUTE_SETTINGS  = $(DESIGN) $(THREADS) $(CORNERS) $(DONT_USE) $(SIGNAL_LAYERS) $(TRUNK_LAYERS) \
                   $(CLOCK_RC_LAYER) $(SDC_MODE) $(PNR_VERSION) $(HOLD_MARGIN) $(SLEW_MARGIN)
@@ -386,6 +386,12 @@ frozen_except_bad:
 -include tb/b1.mk
 
 # ==================================================================
+# C0 stepping: base-layer respin for the header limit
+# ==================================================================
+
+-include c0/c0.mk
+
+# ==================================================================
 # Checks
 # ==================================================================
 
@@ -478,6 +484,33 @@ FLOORPLAN_LEFS = $(foreach lef,$(MACRO_LEFS) $(CELL_LEFS),--lef $(lef))
 # Placed design against the floorplan and scan targets
 check_floorplan: $(BUILD)/3_2_detail_place.odb
 	python3 scripts/check_floorplan.py $(BUILD)/3_2_detail_place.def $(FLOORPLAN_LEFS)
+
+# Macros and bump pads of a design against those of a reference DEF
+.PHONY: check_floorplan_reference floorplan_reference_bad
+
+FLOORPLAN_CHECKED   ?= $(BUILD)/6_final.def
+FLOORPLAN_REFERENCE ?= $(BUILD)/6_final.def
+FLOORPLAN_PLANTED    = $(BUILD)/checks/floorplan_reference_bad
+
+check_floorplan_reference:
+	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECKED) $(FLOORPLAN_LEFS) --reference $(FLOORPLAN_REFERENCE)
+
+# A copy of the reference with a staging macro moved, two cache macros
+# swapped, one macro flipped and one bump pad moved must fail on each
+floorplan_reference_bad:
+	@mkdir -p $(BUILD)/checks
+	python3 scripts/plant_def.py $(FLOORPLAN_REFERENCE) $(FLOORPLAN_PLANTED).def $(FLOORPLAN_LEFS) \
+	  --faults $(FLOORPLAN_PLANTED).faults
+	@status=0; python3 scripts/check_floorplan.py $(FLOORPLAN_PLANTED).def $(FLOORPLAN_LEFS) \
+	  --reference $(FLOORPLAN_REFERENCE) > $(FLOORPLAN_PLANTED).out 2>&1 || status=$$?; \
+	grep -v '^PASS' $(FLOORPLAN_PLANTED).out; missing=0; \
+	while read -r row text; do \
+	  grep -F -- "$$text" $(FLOORPLAN_PLANTED).out | grep -q "^FAIL  $$row " \
+	    || { echo "not found: $$row $$text"; missing=$$((missing + 1)); }; \
+	done < $(FLOORPLAN_PLANTED).faults; \
+	if [ $$status -ne 0 ] && [ $$missing -eq 0 ]; then \
+	  echo "floorplan_reference_bad: the moved staging macro, the swapped cache macros, the flipped macro and the moved bump pad were found"; \
+	else echo "floorplan_reference_bad: expected a failure naming every planted fault, $$missing not named"; exit 1; fi
 
 # Scan chains traced through the placed and the routed design
 check_chains: $(BUILD)/3_2_detail_place.odb

@@ -661,21 +661,119 @@ therefore ready even when the walk leaves a buffer of one block in the
 cycle after entering it.
 
 The flush beat of a packet's last item that finds no free write slot is
-held in the data packer and leaves ahead of the next item's data beats. The
-merged beat of an unsplit packet's first item can leave in the same cycle,
-with the virtio-net header in its first 20 bytes, so the held beat delays
-no packet.
+held in the data packer, in a register of its own, and leaves ahead of the
+next item's data beats. An item that brings no data beat of its own, such as
+a split packet's first data item, which only primes the merge, pops while
+the beat waits, because its pop loads only the merge register. The merged
+beat of an unsplit packet's first item can leave in the same cycle as the
+held beat, with the virtio-net header in its first 20 bytes.
 
-Seeded runs of ``+test=refill`` show one case in which this does not hold.
-When a held flush beat meets a split packet whose first item carries two
-header beats, the read stream holds that item for a cycle, because the held
-beat's bytes stand in the register that the item's pop would overwrite. In a
-burst without a gap the stream never makes the cycle up, and a later frame of
-one beat reaches its first write beat in cycle 19. This was seen at 1 of 80
-seeds in A0 and at 5 of 80 in B1, whose fewer bubbles leave fewer gaps to
-recover in (``make seeds_refill``). A register of its own for the held beat
-removes the hold. It adds 512 flops and is therefore left to a stepping that
-may add registers.
+The register was added in the C0 stepping. In A0, B0 and B1 the held beat
+stays in the merge register, so a priming item that carries two header
+beats waits one cycle behind it, and a burst without a gap never makes the
+cycle up. Seeded runs of ``+test=refill`` show a header in cycle 19 at 1 of
+80 seeds on A0 and 5 of 80 on B1. The Zavijava-RXE Integration Notes list
+this as an erratum of those steppings.
+
+4.5 Header bound at two lanes
+-----------------------------
+
+The header limit of section 4.2 holds at ``LANES`` = 2 only if the read
+stream never falls behind by a cycle in a burst. This section shows that it
+does not. The pipeline from the ingress to the commit has a fixed depth
+(section 4.2). Only the skid buffer's wait of at most one cycle varies, and
+it is counted in the 18 cycles. What remains is the read stream and the
+packers.
+
+With both write ports ready, each port register drains in every cycle, so
+both skid registers of the write scheduler are free at the start of every
+cycle and the back end has two write slots a cycle. Header beats take the
+slots first, then the held flush beat, then the item's merged beat and its
+flush beat. A flush beat that finds no slot is held, as above. An item is
+held only when the beats that must leave in its pop cycle exceed the two
+slots. These are its header beats and its merged beat, and the held beat
+when the item brings a data beat of its own, because its flush beat may then
+need the register.
+
+The beats of every item that carries a header beat are shown below, for a
+split offset S. Items without a header beat need at most two slots, for
+their merged beat and the held beat. Their own flush beat may always be
+held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - Item
+     - Header beats
+     - Data beats of its own
+     - Beats that must leave with a held beat
+   * - First, S of 44 or less
+     - 1
+     - flush beat if the frame ends in it
+     - 2, the flush beat is held in turn
+   * - First, S of 45 to 63
+     - 2
+     - flush beat if the frame ends in it
+     - 2 without a flush beat; 3 with one, so the item waits a cycle
+   * - First, S of 64 to 128
+     - 1
+     - none
+     - 1, the held beat leaves beside the header beat
+   * - Second, S of 65 to 108
+     - 1
+     - flush beat if the frame ends in it
+     - 2, the flush beat is held in turn
+   * - Second, S of 109 to 127
+     - 2
+     - flush beat if the frame ends in it
+     - none, no beat is held when this item is reached
+
+A second item of a split packet never meets a held beat, because the first
+item of the same packet carries one header beat and no data beat, and the
+held beat leaves beside it. The only item that waits is therefore the one
+item of a frame of 64 bytes or less with S of 45 to 63, when the item just
+before it in the stream left a flush beat held. Such an item needs four
+beats, two header beats, the held beat and its own flush beat, which two
+slots take in two cycles. Its header beats leave in the first of them,
+ahead of the pop, so its own header write is not delayed.
+
+The cycle is made up before the next window's first item. Between the item
+that first held a flush beat and the waiting item, every item is the only
+item of its frame, because any other item lets the held beat leave, and
+the first of them is either such a frame or the second item of a two-beat
+frame with S of 109 to 127. Each lane takes one window every four cycles
+(section 4.1), so the two lanes take at most two windows in any four
+cycles, and the waiting item and the item before it are of the two windows
+of one such period. The next window's record reaches the stream at least
+four cycles after the first of them. By then the stream has spent at most
+four cycles on the two frames, three items and the one wait, starting in
+the cycle in which the first record arrived or, in a burst, one cycle
+later. The next header therefore waits at most the one cycle that section
+4.2 gives a burst.
+
+No other item waits, and the stream moves one item a cycle, the rate at
+which the ingress takes beats. The first header beat of a packet is thus
+valid on a write port by cycle 17 in a burst and cycle 18 after a wait in
+the skid buffer, as section 4.2 gives.
+
+Other fixes were considered. A second held register, with its own address,
+count and tag, would let even the four-beat item pop at once, but that item
+costs no header a cycle, and the second register would add about 580 flops
+for nothing. Sending the held beat ahead of header beats would remove the
+wait at the price of a header cycle in the very cases that carry two header
+beats. Keeping the priming item's bytes apart instead of the held beat needs
+the same 512 flops and puts the new select on the merge path of every beat
+rather than on the held beat alone.
+
+The directed run ``+test=held_flush`` builds the case of A0, B0 and B1
+(a held flush beat, a split packet whose first item carries two header
+beats, a burst without a gap and a later frame of one beat). It gives a
+header in cycle 19 on A0's and on B1's RTL and at most 18 on C0's.
+``+test=held_flush_one`` builds the four-beat item and gives at most 18 on
+all three. At three and four lanes the limit is missed for another cause,
+because the back end is sized for two lanes (section 7 of the Zavijava-RXE
+Integration Notes).
 
 5 Receive function
 ==================

@@ -9,6 +9,8 @@ import os
 import re
 import sys
 
+from bump_sources import read_pads
+
 # ==================================================================
 # Targets
 # ==================================================================
@@ -40,6 +42,7 @@ PIN_RULES = [
     ("scan_", "south", {"M5"},       "scan"),
 ]
 CLOCK_PINS = {"clk", "ctl_clk", "rst_n", "ctl_rst_n"}
+RAILS      = ("VDD", "VSS")
 
 # Macro groups by instance name
 CACHE_PATTERN   = re.compile(r"u_(data|header|state)_ram_")
@@ -86,6 +89,22 @@ def lef_sizes(paths):
                 elif len(words) >= 2 and words[0] == "END" and words[1] == macro:
                     macro = None
     return sizes
+
+
+def lef_classes(paths):
+    classes = {}
+    macro = None
+    for path in paths:
+        with open(path, errors="replace") as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 2 and words[0] == "CLASS" and macro not in classes:
+                    classes[macro] = words[1]
+                elif len(words) >= 2 and words[0] == "END" and words[1] == macro:
+                    macro = None
+    return classes
 
 
 # ==================================================================
@@ -152,6 +171,101 @@ def parse_component(text):
 
 
 # ==================================================================
+# Reference floorplan
+# ==================================================================
+
+def macro_places(design, blocks):
+    places = {}
+    for component in design["components"]:
+        if component["master"] not in blocks:
+            continue
+        at = None
+        if component["at"] is not None:
+            at = (round(component["at"][0] / design["dbu"], 4), round(component["at"][1] / design["dbu"], 4))
+        places[component["name"]] = (component["master"], at, component["orient"])
+    return places
+
+
+def describe_place(place, other):
+    if place is None:
+        return "absent"
+    master, at, orient = place
+    text = "unplaced" if at is None else f"({at[0]:.3f}, {at[1]:.3f}) {orient}"
+    if other is not None and other[0] != master:
+        text += f" as {master}"
+    return text
+
+
+def pad_text(net, shape):
+    centre, width, height, layer = shape
+    return f"{net} ({centre[0]:.3f}, {centre[1]:.3f}) {width:.3f} x {height:.3f} um on {layer}"
+
+
+def pad_shapes(path):
+    pads, units = read_pads(path)
+    shapes = {}
+    for net, ports in pads.items():
+        for layer, x, y, box in ports:
+            x0, y0, x1, y1 = (value / units for value in box)
+            centre = (round(x / units + (x0 + x1) / 2, 4), round(y / units + (y0 + y1) / 2, 4))
+            shapes.setdefault(net, set()).add((centre, round(x1 - x0, 4), round(y1 - y0, 4), layer))
+    return shapes
+
+
+def compare_reference(report, design, checked_path, reference_path, classes):
+    try:
+        reference = read_def(reference_path)
+    except (OSError, ValueError, IndexError) as error:
+        report.check("reference_input", False, f"{reference_path} unreadable: {error}")
+        return
+    if reference.get("dbu") is None:
+        report.check("reference_input", False, f"no UNITS in the reference {reference_path}")
+        return
+
+    # Macros by instance name
+    blocks = {macro for macro, kind in classes.items() if kind == "BLOCK"}
+    wanted = macro_places(reference, blocks)
+    found = macro_places(design, blocks)
+    if not wanted:
+        report.check("reference_macros", False, f"no instance of a LEF class BLOCK macro in {reference_path}")
+    else:
+        differ = 0
+        for name in sorted(set(wanted) | set(found)):
+            if wanted.get(name) == found.get(name):
+                continue
+            differ += 1
+            report.check("reference_macro", False,
+                         f"{name} reference {describe_place(wanted.get(name), found.get(name))}, "
+                         f"checked {describe_place(found.get(name), wanted.get(name))}")
+        report.check("reference_macros", differ == 0,
+                     f"{len(wanted)} reference macros, {len(found)} checked, {differ} differ in name, place or orientation")
+
+    # Bump pads of every rail
+    try:
+        pads_wanted = pad_shapes(reference_path)
+        pads_found = pad_shapes(checked_path)
+    except (OSError, ValueError) as error:
+        report.check("reference_pads", False, f"bump pads unreadable: {error}")
+        return
+    empty = [net for net in RAILS if not pads_wanted.get(net)]
+    if empty:
+        report.check("reference_pads", False, f"no {' or '.join(empty)} bump pads in {reference_path}")
+        return
+    differ = 0
+    counts = []
+    for net in sorted(set(pads_wanted) | set(pads_found)):
+        reference_set = pads_wanted.get(net, set())
+        checked_set = pads_found.get(net, set())
+        for side, missing in (("reference", reference_set - checked_set), ("checked DEF", checked_set - reference_set)):
+            for shape in sorted(missing):
+                differ += 1
+                report.check("reference_pad", False, f"{pad_text(net, shape)}, in the {side} only")
+        counts.append(f"{net} {len(reference_set)}/{len(checked_set)}")
+    report.check("reference_pads", differ == 0,
+                 f"pads in reference/checked {', '.join(counts)}, {differ} differ in shape or position")
+
+
+# ==================================================================
 # Checks
 # ==================================================================
 
@@ -167,6 +281,7 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--routed", action="store_true")
     parser.add_argument("--pending", help="open-items list, whose routed_utilization row allows a routed miss")
+    parser.add_argument("--reference", help="DEF whose macros and bump pads must be matched exactly")
     args = parser.parse_args()
 
     report = Report()
@@ -353,6 +468,9 @@ def main():
     flops = sum(1 for c in design["components"] if c["master"].startswith(("DFFHQN", "DFFHQx")))
     scan = sum(1 for c in design["components"] if c["master"].startswith("SDF"))
     report.check("scan_swap", flops == 0 and scan > 0, f"{scan} scan flops, {flops} plain flops left")
+
+    if args.reference:
+        compare_reference(report, design, args.def_file, args.reference, lef_classes(args.lef))
 
     print(f"{report.failures} failed")
     return 1 if report.failures else 0

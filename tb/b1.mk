@@ -31,6 +31,9 @@ mode=$$1
 out=$$2
 rtl=$$3
 lanes=$${4:-2}
+tb=$${BENCH_TB:-$(B1_SRC)/tb}
+copy=$${BENCH_COPY:-B1}
+new_runs="$${BENCH_NEW_RUNS:-$(B1_NEW_RUNS)}"
 case $$mode in
   bench)     target=bench_b1 ;;
   a0)        target=bench_b1_a0 ;;
@@ -58,10 +61,10 @@ if [ "$$mode" = guard ] || [ "$$mode" = guard_bad ] || [ "$$mode" = flight_bad ]
     echo tests/rxe_commit_guard_tb.sv
   else
     python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
-      | sed -e "s#^rtl/#$$rtl/#" -e "s#^tb/#$(B1_SRC)/tb/#"
+      | sed -e "s#^rtl/#$$rtl/#" -e "s#^tb/#$$tb/#"
     ls mem/rxe_sp_*.v mem/rxe_tp_128x64.v mem/fakeram7_256x32.v
-    echo $(B1_SRC)/tb/rxe_bubble_log.sv
-    if [ "$$lanes" -ne 2 ]; then echo $(B1_SRC)/tb/rxe_lanes.sv; fi
+    echo $$tb/rxe_bubble_log.sv
+    if [ "$$lanes" -ne 2 ]; then echo $$tb/rxe_lanes.sv; fi
   fi
 } > "$$files" || { echo "FAIL $$target: cannot write $$files"; exit 1; }
 for file in $$(grep -v '^//' "$$files"); do
@@ -118,12 +121,12 @@ fi
 
 # Bench runs
 if [ "$$mode" = bench ]; then
-  mapfile -t runs < <(python3 -c '
+  mapfile -t runs < <(NEW_RUNS="$$new_runs" python3 -c '
 import json, os
 runs = json.load(open("design.json"))["bench"]["plusargs"]
 if os.path.exists("$(B1_DESIGN)"):
     runs += json.load(open("$(B1_DESIGN)"))["bench"]["plusargs"]
-runs += "$(B1_NEW_RUNS)".split(";")
+runs += os.environ["NEW_RUNS"].split(";")
 seen = []
 for run in runs:
     if run not in seen:
@@ -213,10 +216,10 @@ done
 case $$mode in
   bench)
     if [ "$$failed" -ne 0 ]; then
-      echo "FAIL bench_b1: $$failed of $${#runs[@]} runs fail on the B1 copy"
+      echo "FAIL bench_b1: $$failed of $${#runs[@]} runs fail on the $$copy copy"
       exit 1
     fi
-    echo "PASS bench_b1: $${#runs[@]} of $${#runs[@]} runs pass on the B1 copy" ;;
+    echo "PASS bench_b1: $${#runs[@]} of $${#runs[@]} runs pass on the $$copy copy" ;;
   a0)
     if [ "$$failed" -ne 0 ]; then
       echo "FAIL bench_b1_a0: $$failed of $${#runs[@]} runs did not fail on their start rate with A0's RTL"
@@ -298,10 +301,23 @@ lanes_b1: b1_src
 # Seed sweep
 # ==================================================================
 
-# The refill run over 80 seeds on A0 and on B1. A listed miss: both
-# steppings exceed the header limit at some seeds, so it stays outside
-# continuous integration.
-.PHONY: seeds_refill
+# The refill run over 80 seeds on A0 and on B1. Both steppings exceed
+# the header limit at some seeds, a miss listed in signoff/pending, so
+# the run itself fails; check_pending_seeds holds its figures to that row.
+.PHONY: seeds_refill check_pending_seeds pending_seeds_bad
+
+SEEDS_OUT = $(B1_OUTPUT)/seeds
 
 seeds_refill: b1_src
-	bash tb/seeds.sh --test refill --seeds 1:80 --b1-src $(B1_SRC) --out $(B1_OUTPUT)/seeds --jobs 4
+	bash tb/seeds.sh --test refill --seeds 1:80 --b1-src $(B1_SRC) --out $(SEEDS_OUT) --jobs 4
+
+check_pending_seeds: b1_src
+	-@bash tb/seeds.sh --test refill --seeds 1:80 --b1-src $(B1_SRC) --out $(SEEDS_OUT) --jobs 4
+	python3 scripts/check_pending.py --seeds $(SEEDS_OUT)/summary.txt --pending signoff/pending
+
+# A miss that the list does not name must fail
+pending_seeds_bad:
+	@if python3 scripts/check_pending.py --seeds tests/cases/seeds_summary_missed.txt \
+	     --pending tests/cases/pending_empty; then \
+	  echo "pending_seeds_bad: the unlisted miss was not found"; exit 1; \
+	else echo "pending_seeds_bad: the unlisted miss was found"; fi

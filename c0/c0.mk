@@ -1,0 +1,122 @@
+# ------------------------------------------------------------------
+# c0.mk    C0 source copy, flow and checks
+# ------------------------------------------------------------------
+
+# ==================================================================
+# Source
+# ==================================================================
+
+# C0's RTL and testbench are A0's with B1's patches and C0's own applied,
+# in a copy under the build folder, so A0, B0 and B1 build from
+# unchanged files
+C0_BUILD    ?= $(BUILD)/c0
+C0_SRC      ?= $(C0_BUILD)/src
+C0_PATCHES   = $(sort $(wildcard eco/b1_*.patch c0/c0_*.patch))
+C0_RTL       = $(addprefix $(C0_SRC)/,$(RTL_FILES))
+C0_SETTINGS  = c0/config.mk
+
+.PHONY: c0_src c0_synth c0_place c0_route
+
+c0_src: $(C0_SRC)/rtl/rxe.sv
+
+$(C0_BUILD)/stamps/src: FORCE
+	@$(stamp) scripts/c0_src.sh $(C0_PATCHES) $(B1_COPIED) --
+
+$(C0_SRC)/rtl/rxe.sv: $(C0_BUILD)/stamps/src
+	bash scripts/c0_src.sh $(C0_SRC)
+
+# ==================================================================
+# Flow
+# ==================================================================
+
+# The flow's own stages on C0's copy, with C0's settings over A0's
+C0_MAKE = $(MAKE) --no-print-directory BUILD=$(C0_BUILD) RTL_FILES="$(C0_RTL)" OVERRIDES=$(C0_SETTINGS)
+
+c0_synth: c0_src
+	$(C0_MAKE) synth
+
+c0_place: c0_src
+	$(C0_MAKE) place
+
+c0_route: c0_src
+	$(C0_MAKE) route
+
+# ==================================================================
+# Benches
+# ==================================================================
+
+# Every run of B1's bench list and B1's directed runs on C0's copy, and
+# the held flush beat ahead of two header beats and of one-beat frames
+C0_NEW_RUNS = $(B1_NEW_RUNS);+test=held_flush +seed=1;+test=held_flush_one +seed=1
+C0_BENCH    = BENCH_TB=$(C0_SRC)/tb BENCH_COPY=C0 BENCH_NEW_RUNS="$(C0_NEW_RUNS)" $(B1_BENCH)
+C0_TARGETS  = bench_c0 commit_guard_c0 refill_wait_c0 held_flush held_flush_bad lanes_c0 seeds_refill_c0
+
+.PHONY: $(C0_TARGETS)
+
+$(C0_TARGETS): export B1_BENCH_SCRIPT := $(B1_BENCH_SCRIPT)
+
+bench_c0: c0_src
+	@$(C0_BENCH) bench $(C0_BUILD)/bench $(C0_SRC)/rtl
+
+commit_guard_c0: c0_src
+	@$(C0_BENCH) guard $(C0_BUILD)/commit_guard $(C0_SRC)/rtl/rxe_commit.sv
+
+refill_wait_c0: c0_src
+	@bash tb/refill_wait.sh pass $(C0_BUILD)/refill_wait $(C0_SRC)/rtl
+
+# The held flush beat ahead of a split packet's first item with two
+# header beats must pass on C0 and show a header in cycle 19 on A0's and
+# on B1's RTL, each run with C0's testbench
+held_flush: c0_src
+	@bash c0/held_flush.sh pass $(C0_BUILD)/held_flush $(C0_SRC)/rtl $(C0_SRC)/tb held_flush
+	@bash c0/held_flush.sh pass $(C0_BUILD)/held_flush_one $(C0_SRC)/rtl $(C0_SRC)/tb held_flush_one
+
+held_flush_bad: c0_src b1_src
+	@bash c0/held_flush.sh fail $(C0_BUILD)/held_flush_a0 rtl $(C0_SRC)/tb held_flush
+	@bash c0/held_flush.sh fail $(C0_BUILD)/held_flush_b1 $(B1_SRC)/rtl $(C0_SRC)/tb held_flush
+
+# Every bench run at three and four lanes on C0's copy, outside CI: the
+# header limit is missed there, because the back end is sized for two
+# lanes
+lanes_c0: c0_src
+	-bash tb/lanes.sh --lanes 3 --src $(C0_SRC) --design c0/c0_design.json --out $(C0_BUILD)/lanes3
+	-bash tb/lanes.sh --lanes 4 --src $(C0_SRC) --design c0/c0_design.json --out $(C0_BUILD)/lanes4
+
+# The refill run over 400 seeds on C0, outside CI for its length
+C0_SEEDS ?= 1:400
+
+seeds_refill_c0: c0_src b1_src
+	bash tb/seeds.sh --test refill --seeds $(C0_SEEDS) --b1-src $(B1_SRC) --c0-src $(C0_SRC) --steps c0 \
+	  --out $(C0_BUILD)/seeds --jobs 4
+	python3 scripts/check_pending.py --seeds $(C0_BUILD)/seeds/summary.txt --pending signoff/pending --clean-only
+
+# ==================================================================
+# Checks of the layout
+# ==================================================================
+
+.PHONY: early_c0 equiv_c0 check_routed_c0 check_placed_c0
+
+# Constraints against the limits on C0's placed design
+early_c0:
+	signoff run signoff/$(DESIGN)_c0.toml --early $(C0_BUILD)/3_2_detail_place.def --out build/signoff/$(DESIGN)_c0_early
+
+# C0's routed netlist against C0's RTL, with C0's synthesis hints
+equiv_c0: $(C0_BUILD)/6_final.odb
+	BUILD=$(C0_BUILD) RTL_FILES="$(C0_RTL)" $(EQUIV_RUN) $(C0_BUILD)/6_final.v $(C0_BUILD)/equiv
+
+$(C0_BUILD)/6_final.odb: ;
+
+# The placed design against the floorplan and scan targets, and the
+# routed one against A0's memories and bump pads, the routed targets and
+# the scan chains
+check_placed_c0:
+	python3 scripts/check_floorplan.py $(C0_BUILD)/3_2_detail_place.def $(FLOORPLAN_LEFS)
+	python3 scripts/check_chains.py $(C0_BUILD)/3_2_detail_place.def $(FLOORPLAN_LEFS) --chains $(SCAN_CHAINS)
+
+check_routed_c0:
+	python3 scripts/check_floorplan.py $(C0_BUILD)/6_final.def $(FLOORPLAN_LEFS) --routed --pending signoff/pending \
+	  --reference $(BUILD)/6_final.def
+	python3 scripts/check_chains.py $(C0_BUILD)/6_final.def $(FLOORPLAN_LEFS) --chains $(SCAN_CHAINS)
+	python3 scripts/check_targets.py --summary $(C0_BUILD)/reports/6_final_summary.json \
+	  --units $(C0_BUILD)/reports/3_3_place_units.txt --pending signoff/pending
+	python3 scripts/bump_sources.py $(C0_BUILD)/6_final.def --check signoff/$(DESIGN)_c0.toml
