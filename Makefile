@@ -29,11 +29,11 @@ all: place
 # Each stage reruns when the content of its inputs or settings changes
 stamp = scripts/stamp.sh $@
 
-SYNTH_INPUTS   = $(SYNTH_SCRIPT) $(SDC_FILE) $(SDC_INCLUDES) $(RTL_FILES) $(LIBS_SLOW) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+SYNTH_INPUTS   = $(SYNTH_SCRIPT) $(SDC_FILE) $(RTL_FILES) $(LIBS_SLOW) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 SYNTH_SETTINGS = $(DESIGN) $(LANES) $(THREADS) $(SYNTH_KEEP) $(SYNTH_DONT_USE) $(SYNTH_REGISTER_ARRAY_BITS) $(CLOCK_GATE) \
                  $(CLOCK_GATE_MIN) $(TIE_LOW) $(TIE_HIGH) $(SDC_MODE) $(TOOL_VERSIONS)
 
-LAYOUT_INPUTS   = flow/load.tcl $(PNR_HOOKS) $(SDC_FILE) $(SDC_INCLUDES) $(LIBS_SLOW) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+LAYOUT_INPUTS   = flow/load.tcl $(PNR_HOOKS) $(SDC_FILE) $(LIBS_SLOW) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
                   $(KIT)/setRC.tcl
 LAYOUT_SETTINGS = $(DESIGN) $(THREADS) $(SITE) $(DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(SDC_MODE) $(PNR_VERSION)
 
@@ -62,7 +62,7 @@ $(STAMPS)/global_place: $(BUILD)/2_3_scan.odb FORCE
 	@$(stamp) flow/global_place.tcl flow/scan_stitch.tcl $(BUILD)/2_3_scan.odb $(LAYOUT_INPUTS) -- "$(LAYOUT_SETTINGS) $(PLACE_SETTINGS)"
 
 $(STAMPS)/detail_place: $(BUILD)/3_1_global_place.odb FORCE
-	@$(stamp) flow/detail_place.tcl $(BUILD)/3_1_global_place.odb $(LAYOUT_INPUTS) -- "$(LAYOUT_SETTINGS) $(SLEW_MARGIN)"
+	@$(stamp) flow/detail_place.tcl $(BUILD)/3_1_global_place.odb $(LAYOUT_INPUTS) -- "$(LAYOUT_SETTINGS) $(PLACE_SLEW_MARGIN)"
 
 $(STAMPS)/place_timing: $(BUILD)/3_2_detail_place.odb FORCE
 	@$(stamp) flow/place_timing.tcl $(BUILD)/3_2_detail_place.odb $(LAYOUT_INPUTS) -- "$(LAYOUT_SETTINGS)"
@@ -70,8 +70,12 @@ $(STAMPS)/place_timing: $(BUILD)/3_2_detail_place.odb FORCE
 $(STAMPS)/place_image: $(BUILD)/3_2_detail_place.odb FORCE
 	@$(stamp) flow/image.tcl $(BUILD)/3_2_detail_place.def $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --
 
-# Stages from the clock tree on read both corners
-ROUTE_INPUTS    = flow/load_corners.tcl $(PNR_HOOKS) $(SDC_FILE) $(SDC_INCLUDES) $(LIBS_SLOW) $(LIBS_FAST) $(TECH_LEF) \
+# Stages from the clock tree on read both corners, and may read other
+# constraints than synthesis and placement; SDC_INCLUDES lists the files
+# that those constraints source
+ROUTE_SDC      ?= $(SDC_FILE)
+ROUTE_ENV       = SDC_FILE=$(ROUTE_SDC)
+ROUTE_INPUTS    = flow/load_corners.tcl $(PNR_HOOKS) $(ROUTE_SDC) $(SDC_INCLUDES) $(LIBS_SLOW) $(LIBS_FAST) $(TECH_LEF) \
                   $(CELL_LEFS) $(MACRO_LEFS) $(KIT)/setRC.tcl
 ROUTE_SETTINGS  = $(DESIGN) $(THREADS) $(CORNERS) $(DONT_USE) $(SIGNAL_LAYERS) $(TRUNK_LAYERS) \
                   $(CLOCK_RC_LAYER) $(SDC_MODE) $(PNR_VERSION) $(HOLD_MARGIN) $(SLEW_MARGIN)
@@ -141,7 +145,7 @@ $(BUILD)/3_1_global_place.odb: $(STAMPS)/global_place | $(LOGS)
 	$(PNR_RUN) flow/global_place.tcl > $(LOGS)/3_1_global_place.log 2>&1
 
 $(BUILD)/3_2_detail_place.odb: $(STAMPS)/detail_place | $(LOGS)
-	$(PNR_RUN) flow/detail_place.tcl > $(LOGS)/3_2_detail_place.log 2>&1
+	SLEW_MARGIN=$(PLACE_SLEW_MARGIN) $(PNR_RUN) flow/detail_place.tcl > $(LOGS)/3_2_detail_place.log 2>&1
 
 $(REPORTS)/3_3_place_timing.txt: $(STAMPS)/place_timing | $(LOGS)
 	$(PNR_RUN) flow/place_timing.tcl > $(LOGS)/3_3_place_timing.log 2>&1
@@ -168,20 +172,20 @@ summary:      $(REPORTS)/6_final_summary.json
 route:        finish gds route_image summary
 
 $(BUILD)/4_1_cts.odb: $(STAMPS)/cts | $(LOGS)
-	$(PNR_RUN) flow/cts.tcl > $(LOGS)/4_1_cts.log 2>&1
+	$(ROUTE_ENV) $(PNR_RUN) flow/cts.tcl > $(LOGS)/4_1_cts.log 2>&1
 	@sed -n '1,10p' $(REPORTS)/4_1_cts.txt
 
 $(BUILD)/5_1_global_route.odb: $(STAMPS)/global_route | $(LOGS)
-	$(PNR_RUN) flow/global_route.tcl > $(LOGS)/5_1_global_route.log 2>&1
+	$(ROUTE_ENV) $(PNR_RUN) flow/global_route.tcl > $(LOGS)/5_1_global_route.log 2>&1
 	@sed -n '1,8p' $(REPORTS)/5_1_global_route.txt
 
 $(BUILD)/5_2_detail_route.odb: $(STAMPS)/detail_route | $(LOGS)
-	$(PNR_RUN) flow/detail_route.tcl > $(LOGS)/5_2_detail_route.log 2>&1
+	$(ROUTE_ENV) $(PNR_RUN) flow/detail_route.tcl > $(LOGS)/5_2_detail_route.log 2>&1
 	@cat $(REPORTS)/5_2_detail_route.txt
 
 # The final DEF, netlist and SPEF come with the database
 $(BUILD)/6_final.odb: $(STAMPS)/finish | $(LOGS)
-	$(PNR_RUN) flow/finish.tcl > $(LOGS)/6_final.log 2>&1
+	$(ROUTE_ENV) $(PNR_RUN) flow/finish.tcl > $(LOGS)/6_final.log 2>&1
 	@sed -n '1,11p' $(REPORTS)/6_final.txt
 
 # GDS: the routed DEF merged with the kit's cells and the memories' layouts
@@ -205,7 +209,7 @@ $(REPORTS)/6_final.png: $(BUILD)/6_final.odb flow/image.tcl | $(LOGS)
 	  openroad -exit -no_init flow/image.tcl > $(LOGS)/6_image.log 2>&1
 
 $(REPORTS)/6_final_summary.json: $(BUILD)/6_final.odb flow/summary.tcl | $(LOGS)
-	SUMMARY_STAGE=6_final $(PNR_RUN) flow/summary.tcl > $(LOGS)/6_summary.log 2>&1
+	SUMMARY_STAGE=6_final $(ROUTE_ENV) $(PNR_RUN) flow/summary.tcl > $(LOGS)/6_summary.log 2>&1
 	@grep -A12 '^Stage' $(LOGS)/6_summary.log
 
 # Routed design against the floorplan targets, utilization included
@@ -521,9 +525,9 @@ check_chains_routed: $(BUILD)/6_final.odb
 
 # Unconstrained endpoints, unmatched constraints, macros, supplies and
 # wires of the routed design
-$(REPORTS)/6_final_integrity.txt: $(BUILD)/6_final.odb flow/integrity.tcl $(SDC_FILE) | $(LOGS)
+$(REPORTS)/6_final_integrity.txt: $(BUILD)/6_final.odb flow/integrity.tcl $(ROUTE_SDC) | $(LOGS)
 	INTEGRITY_STAGE=$(BUILD)/6_final.odb INTEGRITY_REPORT=$@ \
-	  $(PNR_RUN) flow/integrity.tcl > $(LOGS)/6_integrity.log 2>&1
+	  $(ROUTE_ENV) $(PNR_RUN) flow/integrity.tcl > $(LOGS)/6_integrity.log 2>&1
 
 # The sign-off feed points against the bump pads of the routed design,
 # and a copy with one point moved, which must differ

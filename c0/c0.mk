@@ -39,15 +39,16 @@ c0_place: c0_src
 	$(C0_MAKE) place
 
 c0_route: c0_src
-	$(C0_MAKE) route
+	$(C0_MAKE) place route
 
 # ==================================================================
 # Benches
 # ==================================================================
 
-# Every run of B1's bench list and B1's directed runs on C0's copy, and
-# the held flush beat ahead of two header beats and of one-beat frames
-C0_NEW_RUNS = $(B1_NEW_RUNS);+test=held_flush +seed=1;+test=held_flush_one +seed=1
+# Every run of B1's bench list and B1's directed runs on C0's copy, the
+# held flush beat ahead of two header beats and of one-beat frames, and a
+# dropped packet behind stalled ports
+C0_NEW_RUNS = $(B1_NEW_RUNS);+test=held_flush +seed=1;+test=held_flush_one +seed=1;+test=drop_stall +seed=1
 C0_BENCH    = BENCH_TB=$(C0_SRC)/tb BENCH_COPY=C0 BENCH_NEW_RUNS="$(C0_NEW_RUNS)" $(B1_BENCH)
 C0_TARGETS  = bench_c0 commit_guard_c0 refill_wait_c0 held_flush held_flush_bad lanes_c0 seeds_refill_c0
 
@@ -101,10 +102,8 @@ early_c0:
 	signoff run signoff/$(DESIGN)_c0.toml --early $(C0_BUILD)/3_2_detail_place.def --out build/signoff/$(DESIGN)_c0_early
 
 # C0's routed netlist against C0's RTL, with C0's synthesis hints
-equiv_c0: $(C0_BUILD)/6_final.odb
+equiv_c0:
 	BUILD=$(C0_BUILD) RTL_FILES="$(C0_RTL)" $(EQUIV_RUN) $(C0_BUILD)/6_final.v $(C0_BUILD)/equiv
-
-$(C0_BUILD)/6_final.odb: ;
 
 # The placed design against the floorplan and scan targets, and the
 # routed one against A0's memories and bump pads, the routed targets and
@@ -115,8 +114,36 @@ check_placed_c0:
 
 check_routed_c0:
 	python3 scripts/check_floorplan.py $(C0_BUILD)/6_final.def $(FLOORPLAN_LEFS) --routed --pending signoff/pending \
-	  --reference $(BUILD)/6_final.def
+	  --key-prefix c0_ --reference $(BUILD)/6_final.def
 	python3 scripts/check_chains.py $(C0_BUILD)/6_final.def $(FLOORPLAN_LEFS) --chains $(SCAN_CHAINS)
 	python3 scripts/check_targets.py --summary $(C0_BUILD)/reports/6_final_summary.json \
-	  --units $(C0_BUILD)/reports/3_3_place_units.txt --pending signoff/pending
+	  --units $(C0_BUILD)/reports/3_3_place_units.txt --pending signoff/pending --key-prefix c0_
+	python3 scripts/check_pending.py --report $(C0_BUILD)/reports/3_3_place_timing.txt \
+	  --routed $(C0_BUILD)/reports/6_final.txt --pending signoff/pending --key-prefix c0_
 	python3 scripts/bump_sources.py $(C0_BUILD)/6_final.def --check signoff/$(DESIGN)_c0.toml
+
+# ==================================================================
+# Dropped packet behind stalled ports
+# ==================================================================
+
+# A dropped packet passes the stream while both ports are stalled, so the
+# placed packet behind it writes within three cycles of the ports coming
+# back; the same run on a copy whose stream waits for a slot with every
+# item must fail
+.PHONY: drop_stall drop_stall_bad
+
+C0_DROP_CASE = tests/cases/staging_data_one_stuck.patch
+
+drop_stall: c0_src
+	@bash c0/held_flush.sh pass $(C0_BUILD)/drop_stall $(C0_SRC)/rtl $(C0_SRC)/tb drop_stall
+
+drop_stall_bad: c0_src
+	@rm -rf $(C0_BUILD)/drop_stall_bad && mkdir -p $(C0_BUILD)/drop_stall_bad
+	@cp -r $(C0_SRC)/rtl $(C0_BUILD)/drop_stall_bad/rtl
+	@patch -s -d $(C0_BUILD)/drop_stall_bad/rtl -p1 --no-backup-if-mismatch --reject-file=- < $(C0_DROP_CASE)
+	@status=0; bash c0/held_flush.sh pass $(C0_BUILD)/drop_stall_bad/run $(C0_BUILD)/drop_stall_bad/rtl $(C0_SRC)/tb \
+	  drop_stall > $(C0_BUILD)/drop_stall_bad/verdict.txt 2>&1 || status=$$?; cat $(C0_BUILD)/drop_stall_bad/verdict.txt; \
+	if [ $$status -ne 0 ] && grep -q "^BENCH FAIL: drop_stall: first beat of the placed frame" \
+	     $(C0_BUILD)/drop_stall_bad/run/drop_stall.log; then \
+	  echo "drop_stall_bad: the stream that waits for a slot with a dropped packet was found"; \
+	else echo "drop_stall_bad: expected drop_stall to fail on its late first beat"; exit 1; fi

@@ -6,18 +6,28 @@
 # Constraints
 # ==================================================================
 
-# B0's constraints: hold uncertainty 10 ps and data nets at 120 ps
-export SDC_FILE     = constraints/rxe_b0.sdc
+# Synthesis and placement keep A0's constraints, and the stages from the
+# clock tree on take B0's: hold uncertainty 10 ps and data nets at
+# 120 ps. With B0's constraints throughout, the placement's first repair
+# buffered every data net to 120 ps before the cells had their places,
+# and the setup repair after it added 6,600 buffers more than A0's; the
+# crowded rows then pushed clock buffers off their nets and the skew to
+# 83 ps (trial R13b).
+export SDC_FILE     = constraints/rxe.sdc
+ROUTE_SDC           = constraints/rxe_b0.sdc
 SDC_INCLUDES        = constraints/rxe.sdc
 
 # ==================================================================
 # Repair margins
 # ==================================================================
 
-# Hold and data-net transition are repaired to the limits themselves,
-# which is A0's aim (5 ps over its 5 ps, and 25% under its 160 ps). A
-# trial at 2 ps and 10% added 4,970 hold buffers and 6,412 repair
-# buffers, 1.3 points of utilization; the closing ECO takes the ends
-# that the sign-off's extraction still finds short.
-export HOLD_MARGIN  = 0
+# Up to detailed placement data nets are repaired to 120 ps as in A0.
+# From the clock tree on data nets are repaired to the limit itself,
+# which is A0's aim (25% under its 160 ps); 10% under it added 6,412
+# buffers (trial R13a). Hold repair aims just under the limit, because
+# at a margin of 0 it still kept about 4.5 ps in hand at every end it
+# padded, 1,470 hold buffers more (trial R13c); the ends that the
+# sign-off's extraction finds short are left to the closing ECO.
+PLACE_SLEW_MARGIN   = 25
+export HOLD_MARGIN  = -0.5
 export SLEW_MARGIN  = 0

@@ -647,7 +647,11 @@ beats. A dropped packet retires when its record reaches the head, behind the
 completions of earlier packets.
 
 The read stream takes one item a cycle, a frame beat or the empty item of a
-zero-length frame, and the packers turn it into header and data beats. A
+zero-length frame, and the packers turn it into header and data beats. An
+item that brings neither a header beat nor a data beat, such as every item
+of a dropped packet, leaves the stream without a write slot, so a dropped
+packet passes the stream at one item a cycle even while both write ports
+are stalled. A
 header buffer's later blocks and the data walk's next block take the
 successor of the 30-bit high part of their address when the low 12 bits
 carry. The successors are registered every cycle from the record's load

@@ -213,6 +213,9 @@ export CTL_PAD_TRIM_COUNT   = 4
 export HOLD_MARGIN          = 5
 export SLEW_MARGIN          = 25
 
+# Data-net margin of the repairs up to detailed placement
+PLACE_SLEW_MARGIN          ?= $(SLEW_MARGIN)
+
 # ==================================================================
 # Routing and finish
 # ==================================================================

@@ -282,6 +282,8 @@ def main():
     parser.add_argument("--routed", action="store_true")
     parser.add_argument("--pending", help="open-items list, whose routed_utilization row allows a routed miss")
     parser.add_argument("--reference", help="DEF whose macros and bump pads must be matched exactly")
+    parser.add_argument("--key-prefix", default="",
+                        help="prefix of the open-item key of a stepping other than the flow's own, such as c0_")
     args = parser.parse_args()
 
     report = Report()
@@ -397,7 +399,7 @@ def main():
         if args.routed:
             ok = ROUTED_UTIL[0] <= utilization <= ROUTED_UTIL[1]
             target = f"{ROUTED_UTIL[0]} to {ROUTED_UTIL[1]}%"
-            listed = args.pending is not None and "routed_utilization" in read_pending(args.pending)
+            listed = args.pending is not None and args.key_prefix + "routed_utilization" in read_pending(args.pending)
             if listed:
                 target += ", met, so its open item must be removed" if ok else ", missed, listed as open"
                 ok = not ok

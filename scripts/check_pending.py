@@ -184,9 +184,11 @@ def main():
     parser.add_argument("--routed")
     parser.add_argument("--integrity")
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--key-prefix", default="",
+                        help="prefix of the open-item keys of a stepping other than the flow's own, such as c0_")
     args = parser.parse_args()
 
-    pending = read_pending(args.pending)
+    pending = {key[len(args.key_prefix):] for key in read_pending(args.pending) if key.startswith(args.key_prefix)}
     if not args.report and not args.seeds:
         parser.error("give --report, --seeds or both")
     failures = 0

@@ -113,11 +113,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--summary", required=True)
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--key-prefix", default="",
+                        help="prefix of the open-item keys of a stepping other than the flow's own, such as c0_")
     parser.add_argument("--units", required=True, help="placed cell count by unit")
     args = parser.parse_args()
 
     try:
-        pending = read_pending(args.pending)
+        pending = {key[len(args.key_prefix):] for key in read_pending(args.pending) if key.startswith(args.key_prefix)}
     except OSError as error:
         print(f"FAIL  {args.pending} cannot be read ({error.strerror})")
         return 1

@@ -63,6 +63,28 @@ flow_lane() {
   wait $early $shift
 }
 
+# C0's copy: every bench run of B1 and the held flush runs, which must
+# fail on A0's and B1's RTL, the directed runs, the header check of the
+# open items, and C0's function sign-off
+c0_lane() {
+  step c0_bench make bench_c0 held_flush held_flush_bad
+  step c0_directed make commit_guard_c0 refill_wait_c0 drop_stall drop_stall_bad
+  step pending_seeds make check_pending_seeds
+  step signoff_c0_function signoff run signoff/rxe_c0.toml --only design,bench,mutants,coverage \
+    --out build/signoff/ci_c0_function
+}
+
+# C0's flow through detailed routing and the GDS, its early check on the
+# placed design, the proof of its routed netlist, and its own checks
+# against A0's floorplan once A0 is routed
+c0_flow_lane() {
+  step c0_flow make c0_route || return 1
+  step signoff_c0_early make early_c0 &
+  local early=$!
+  step c0_equivalence make equiv_c0
+  wait $early
+}
+
 # Checks of the routed design
 routed_lane() {
   step equivalence make equiv &
@@ -71,6 +93,7 @@ routed_lane() {
   step slack_drc_integrity make check_pending integrity_bad
   step scan_chains_routed make check_chains_routed
   step routed_clock_targets make check_targets
+  step floorplan_reference make floorplan_reference_bad
   wait $equivalence
 }
 
@@ -78,17 +101,26 @@ function_lane &
 function_pid=$!
 b1_lane &
 b1_pid=$!
+c0_lane &
+c0_pid=$!
+c0_flow_lane &
+c0_flow_pid=$!
 flow_lane && routed_lane
-wait $function_pid $b1_pid
+wait $c0_flow_pid
+[ -f "$out/c0_flow.status" ] && [ "$(cut -d' ' -f1 "$out/c0_flow.status")" = 0 ] \
+  && step c0_routed_checks make check_routed_c0
+wait $function_pid $b1_pid $c0_pid
 
 # ==================================================================
 # Results
 # ==================================================================
 
 steps=(mem_views signoff_function own_checks_bad_inputs reset_x start_log walk capacity
-       b1_bench b1_commit_guard b1_planted signoff_b1_function flow_place floorplan_targets scan_chains_placed
+       b1_bench b1_commit_guard b1_planted signoff_b1_function c0_bench c0_directed pending_seeds
+       signoff_c0_function flow_place floorplan_targets scan_chains_placed
        signoff_early flow_route equivalence scan_shift routed_targets slack_drc_integrity
-       scan_chains_routed routed_clock_targets)
+       scan_chains_routed routed_clock_targets floorplan_reference c0_flow signoff_c0_early c0_equivalence
+       c0_routed_checks)
 passed=0
 failed=0
 failures=()
