@@ -17,7 +17,7 @@ REPORTS = $(BUILD)/reports
 .PHONY: all synth floorplan pdn scan global_place detail_place place place_timing \
         place_image early early_place model start_log start_log_bad walk walk_bad capacity capacity_bad lanes lanes_bad reset_x equiv equiv_bad scan_shift scan_shift_bad \
         check_floorplan check_chains check_chains_routed check_pending integrity_bad check_sources check_scripts picture \
-        handoff handoff_a0 handoff_b0 handoff_b1 handoff_bad pin_table mem_views signoff ci clean FORCE
+        handoff handoff_a0 handoff_b0 handoff_b1 handoff_c0 handoff_bad pin_table mem_views signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -50,7 +50,7 @@ $(STAMPS)/synth: FORCE
 	@$(stamp) $(SYNTH_INPUTS) -- "$(SYNTH_SETTINGS)"
 
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v FORCE
-	@$(stamp) flow/floorplan.tcl $(BUILD)/1_synth.v $(LAYOUT_INPUTS) -- "$(LAYOUT_SETTINGS) $(FLOORPLAN_SETTINGS)"
+	@$(stamp) flow/floorplan.tcl $(BUILD)/1_synth.v $(LAYOUT_INPUTS) $(PIN_TABLE) -- "$(LAYOUT_SETTINGS) $(FLOORPLAN_SETTINGS) $(PIN_SIZES)"
 
 $(STAMPS)/pdn: $(BUILD)/2_1_floorplan.odb FORCE
 	@$(stamp) flow/pdn.tcl $(BUILD)/2_1_floorplan.odb $(LAYOUT_INPUTS) -- "$(LAYOUT_SETTINGS) $(PDN_SETTINGS)"
@@ -93,7 +93,7 @@ $(STAMPS)/global_route: $(BUILD)/4_1_cts.odb FORCE
 
 $(STAMPS)/detail_route: $(BUILD)/5_1_global_route.odb FORCE
 	@$(stamp) flow/detail_route.tcl $(BUILD)/5_1_global_route.odb $(ROUTE_INPUTS) $(KIT)/rcx_patterns.rules \
-	  -- "$(ROUTE_SETTINGS) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW)"
+	  -- "$(ROUTE_SETTINGS) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(ROUTED_HOLD_MARGIN)"
 
 $(STAMPS)/finish: $(BUILD)/5_2_detail_route.odb FORCE
 	@$(stamp) flow/finish.tcl flow/extract.tcl $(BUILD)/5_2_detail_route.odb $(ROUTE_INPUTS) $(KIT)/rcx_patterns.rules \
@@ -180,7 +180,7 @@ $(BUILD)/5_1_global_route.odb: $(STAMPS)/global_route | $(LOGS)
 	@sed -n '1,8p' $(REPORTS)/5_1_global_route.txt
 
 $(BUILD)/5_2_detail_route.odb: $(STAMPS)/detail_route | $(LOGS)
-	$(ROUTE_ENV) $(PNR_RUN) flow/detail_route.tcl > $(LOGS)/5_2_detail_route.log 2>&1
+	$(ROUTE_ENV) HOLD_MARGIN=$(ROUTED_HOLD_MARGIN) $(PNR_RUN) flow/detail_route.tcl > $(LOGS)/5_2_detail_route.log 2>&1
 	@cat $(REPORTS)/5_2_detail_route.txt
 
 # The final DEF, netlist and SPEF come with the database
@@ -226,16 +226,18 @@ check_targets: $(REPORTS)/6_final_summary.json $(REPORTS)/3_3_place_units.txt
 
 # Each stepping's views come from its routed folder, which this target
 # reads but never remakes: A0 is the flow's own, B0 the folder that the
-# ECO of the routed A0 database writes, and B1 the one that the ECO of
-# the routed B0 database writes
+# ECO of the routed A0 database writes, B1 the one that the ECO of the
+# routed B0 database writes, and C0 the folder of C0's own flow
 HANDOFF   ?= $(BUILD)/handoff
-STEPPINGS ?= a0 b0 b1
+STEPPINGS ?= a0 b0 b1 c0
 A0_BUILD  ?= $(BUILD)
 B0_BUILD  ?= $(BUILD)/b0
 B1_BUILD  ?= $(BUILD)/b1
+C0_ROUTED ?= $(BUILD)/c0
 A0_SDC    ?= $(SDC_FILE)
 B0_SDC    ?= constraints/rxe_b0.sdc
 B1_SDC    ?= constraints/rxe_b0.sdc
+C0_SDC    ?= constraints/rxe_b0.sdc
 
 handoff: $(foreach step,$(STEPPINGS),handoff_$(step))
 
@@ -247,6 +249,9 @@ handoff_b0:
 
 handoff_b1:
 	$(MAKE) -f handoff/handoff.mk STEP=b1 SOURCE=$(B1_BUILD) SDC=$(B1_SDC) OUT=$(HANDOFF)/b1
+
+handoff_c0:
+	$(MAKE) -f handoff/handoff.mk STEP=c0 SOURCE=$(C0_ROUTED) SDC=$(C0_SDC) OUT=$(HANDOFF)/c0
 
 # The timing views' constraints on an SDC without driving cells, which
 # must stop the view
@@ -571,11 +576,17 @@ picture: $(BUILD)/6_final.odb flow/picture.py | $(LOGS)
 	  -rd lefs="$(CELL_LEFS) $(MACRO_LEFS)" > $(LOGS)/6_picture.log 2>&1
 	@cat $(LOGS)/6_picture.log
 
-# Every stage to the GDS, the three steppings, their whole sign-offs, the
-# own checks and the hand-off; outside CI, since it takes about four and a
-# half hours
+# Every stage to the GDS and every stepping, the whole sign-offs of A0,
+# B0 and C0, B1's ECO, proofs and benches, the own checks and the
+# hand-off; outside CI, since it takes about five hours
 signoff:
 	bash scripts/signoff_all.sh
+
+# B1's whole sign-off, which make signoff leaves out for time
+.PHONY: signoff_b1
+
+signoff_b1:
+	signoff run signoff/$(DESIGN)_b1.toml -j $${SIGNOFF_JOBS:-4} --record --out build/signoff/$(DESIGN)_b1
 
 # Continuous integration
 ci:

@@ -147,3 +147,10 @@ drop_stall_bad: c0_src
 	     $(C0_BUILD)/drop_stall_bad/run/drop_stall.log; then \
 	  echo "drop_stall_bad: the stream that waits for a slot with a dropped packet was found"; \
 	else echo "drop_stall_bad: expected drop_stall to fail on its late first beat"; exit 1; fi
+
+
+# Every scan chain shifted through C0's placed netlist
+.PHONY: scan_shift_c0
+
+scan_shift_c0:
+	PNR_RUN="$(PNR_RUN)" bash scripts/scan_shift.sh --stage $(C0_BUILD)/3_2_detail_place --out $(C0_BUILD)/scan_shift

@@ -31,3 +31,16 @@ SDC_INCLUDES        = constraints/rxe.sdc
 PLACE_SLEW_MARGIN   = 25
 export HOLD_MARGIN  = -0.5
 export SLEW_MARGIN  = 0
+
+# The repair on extracted wires after detailed routing aims at the limit
+# itself: at 0.5 ps under it the flow ended with one end at -0.7 ps
+ROUTED_HOLD_MARGIN  = 0
+
+# ==================================================================
+# Floorplan
+# ==================================================================
+
+# Pins at A0's places, from the released pin table; placed by interface
+# as in A0, 20 completion pins stood up to 5.9 um off
+export PIN_TABLE    = doc/pin_order.csv
+export PIN_SIZES    = M4 {0.084 0.024} M5 {0.024 0.084} M6 {0.069 0.032}

@@ -216,6 +216,9 @@ export SLEW_MARGIN          = 25
 # Data-net margin of the repairs up to detailed placement
 PLACE_SLEW_MARGIN          ?= $(SLEW_MARGIN)
 
+# Hold margin of the repair on extracted wires after detailed routing
+ROUTED_HOLD_MARGIN         ?= $(HOLD_MARGIN)
+
 # ==================================================================
 # Routing and finish
 # ==================================================================

@@ -420,15 +420,57 @@ set clock_end [expr {$core_llx + $env(CORNER_KEEP) / 2}]
 # not spent crossing the memory rows
 set north_west [expr {$cache_east + $env(MACRO_HALO)}]
 
-set_io_pin_constraint -region left:[expr {$csr_top}]-[expr {$cache_bottom}]          -pin_names [port_names {rx_*}]
-set_io_pin_constraint -region left:$core_lly-$csr_top                                 -pin_names [port_names {csr_*}]
-set_io_pin_constraint -region right:[expr {$core_lly + $third}]-[expr {$core_lly + 2 * $third}] -pin_names [port_names {wr0_*}]
-set_io_pin_constraint -region right:$core_lly-[expr {$core_lly + $third}]             -pin_names [port_names {wr1_*}]
-set_io_pin_constraint -region top:$north_west-$core_urx                                -pin_names [port_names {rfl_* cpl_*}]
-set_io_pin_constraint -region bottom:$core_llx-$clock_end                             -pin_names [port_names {clk ctl_clk rst_n ctl_rst_n}]
-set_io_pin_constraint -region bottom:$clock_end-[expr {$core_llx + $env(CORNER_KEEP)}] -pin_names [port_names {scan_*}]
+# A stepping laid out again on A0's floorplan takes every pin from the
+# released pin table, at its layer and centre, in A0's pin sizes. The
+# table rounds a centre to 1 nm, so each pin is pushed back onto the die
+# edge, where A0's pins stand; otherwise pins are placed by interface
+# along their edges
+if {[info exists env(PIN_TABLE)] && $env(PIN_TABLE) ne ""} {
+  set handle [open $env(PIN_TABLE)]
+  foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string match #* $line] || [string match pin,* $line]} continue
+    lassign [split $line ,] pin direction interface edge layer position x y
+    place_pin -pin_name $pin -layer $layer -location [list $x $y] \
+      -pin_size [dict get $env(PIN_SIZES) $layer] -force_to_die_boundary
+  }
+  close $handle
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5}
+  # A size of an odd number of database units comes out one unit larger,
+  # so such a pin is cut back on its side away from the die edge
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach term [$block getBTerms] {
+    foreach bpin [$term getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if {![dict exists $env(PIN_SIZES) [$layer getName]]} continue
+        lassign [dict get $env(PIN_SIZES) [$layer getName]] width height
+        set width  [expr {round($width * $dbu)}]
+        set height [expr {round($height * $dbu)}]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+        if {$x2 - $x1 == $width && $y2 - $y1 == $height} continue
+        if {$x2 - $x1 > $width} {
+          if {$x1 == [$die xMin]} { set x2 [expr {$x1 + $width}] } else { set x1 [expr {$x2 - $width}] }
+        }
+        if {$y2 - $y1 > $height} {
+          if {$y1 == [$die yMin]} { set y2 [expr {$y1 + $height}] } else { set y1 [expr {$y2 - $height}] }
+        }
+        odb::dbBox_destroy $box
+        odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+      }
+    }
+  }
+} else {
+  set_io_pin_constraint -region left:[expr {$csr_top}]-[expr {$cache_bottom}]          -pin_names [port_names {rx_*}]
+  set_io_pin_constraint -region left:$core_lly-$csr_top                                 -pin_names [port_names {csr_*}]
+  set_io_pin_constraint -region right:[expr {$core_lly + $third}]-[expr {$core_lly + 2 * $third}] -pin_names [port_names {wr0_*}]
+  set_io_pin_constraint -region right:$core_lly-[expr {$core_lly + $third}]             -pin_names [port_names {wr1_*}]
+  set_io_pin_constraint -region top:$north_west-$core_urx                                -pin_names [port_names {rfl_* cpl_*}]
+  set_io_pin_constraint -region bottom:$core_llx-$clock_end                             -pin_names [port_names {clk ctl_clk rst_n ctl_rst_n}]
+  set_io_pin_constraint -region bottom:$clock_end-[expr {$core_llx + $env(CORNER_KEEP)}] -pin_names [port_names {scan_*}]
+
+  place_pins -hor_layers {M4 M6} -ver_layers {M5}
+}
 
 # ==================================================================
 # Rows and taps

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------
-# signoff_all.sh    three steppings built and signed off together
+# signoff_all.sh    every stepping built and signed off together
 # ------------------------------------------------------------------
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -69,6 +69,7 @@ step() {
 step flow                  -       13 ""                make place route mem_views
 step b1_src                -        1 ""                make b1_src
 step b1_synth              -        6 "b1_src"          make b1_synth
+step c0_flow               side    16 "flow"            make c0_route
 
 # A0's whole sign-off, and its extraction alone at one tool at a time
 step signoff_a0            signoff 87 "flow"            signoff run signoff/rxe.toml -j "$jobs" --record --out "$a0_out"
@@ -83,8 +84,9 @@ step eco_b1                side    10 "eco b1_synth"    make eco_b1
 step eco_check             side     1 "eco"             make eco_check
 step equiv_b0              side     5 "eco"             make equiv_b0
 
-# B1: functional ECO of B0, its checks and whole sign-off
-step signoff_b1            signoff 107 "eco_b1"         signoff run signoff/rxe_b1.toml -j "$jobs" --record --out build/signoff/rxe_b1
+# B1: functional ECO of B0 and its checks. Its whole sign-off is a
+# target of its own (make signoff_b1), since four whole sign-offs one
+# after another do not fit six hours; C0 supersedes it for new parts.
 step eco_b1_check          side     1 "eco_b1"          make eco_b1_check
 step equiv_b1              side     5 "eco_b1"          make equiv_b1
 step equiv_b1_b0           side     5 "eco_b1"          make equiv_b1_b0
@@ -92,6 +94,14 @@ step b1_planted            side     1 "eco_b1"          make check_frozen_except
 step bench_b1              side     4 "b1_src"          make bench_b1 bench_b1_a0 lanes_b1
 step commit_guard          side     2 "b1_src"          make commit_guard commit_guard_bad commit_flight_bad refill_wait refill_wait_bad
 step model                 side     7 ""                make model
+
+# C0: laid out again by its own flow on A0's floorplan, its benches and
+# directed runs, own checks against A0, proof and whole sign-off
+step signoff_c0            signoff 100 "c0_flow"        signoff run signoff/rxe_c0.toml -j "$jobs" --record --out build/signoff/rxe_c0
+step bench_c0              side     4 "b1_src"          make bench_c0 held_flush held_flush_bad drop_stall drop_stall_bad commit_guard_c0 refill_wait_c0
+step seeds                 side     2 "b1_src"          make check_pending_seeds
+step c0_checks             side     2 "c0_flow flow"    make check_routed_c0 check_placed_c0 scan_shift_c0 floorplan_reference_bad
+step equiv_c0              side     2 "c0_flow"         make equiv_c0
 
 # Own checks
 step own_checks_bad_inputs side     2 ""                make check_scripts
@@ -105,7 +115,7 @@ step scan_shift            side     2 "flow"            make scan_shift
 step equivalence           side     8 "flow"            make equiv equiv_bad
 
 # Views of every stepping, from the routed folders
-step handoff               side     8 "flow eco eco_b1" make handoff
+step handoff               side    10 "flow eco eco_b1 c0_flow" make handoff
 
 # ==================================================================
 # Schedule
