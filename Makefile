@@ -227,13 +227,14 @@ check_targets: $(REPORTS)/6_final_summary.json $(REPORTS)/3_3_place_units.txt
 # Each stepping's views come from its routed folder, which this target
 # reads but never remakes: A0 is the flow's own, B0 the folder that the
 # ECO of the routed A0 database writes, B1 the one that the ECO of the
-# routed B0 database writes, and C0 the folder of C0's own flow
+# routed B0 database writes, and C0 the folder of the closing ECO of
+# C0's own flow
 HANDOFF   ?= $(BUILD)/handoff
 STEPPINGS ?= a0 b0 b1 c0
 A0_BUILD  ?= $(BUILD)
 B0_BUILD  ?= $(BUILD)/b0
 B1_BUILD  ?= $(BUILD)/b1
-C0_ROUTED ?= $(BUILD)/c0
+C0_ROUTED ?= $(BUILD)/c0/eco
 A0_SDC    ?= $(SDC_FILE)
 B0_SDC    ?= constraints/rxe_b0.sdc
 B1_SDC    ?= constraints/rxe_b0.sdc
@@ -285,6 +286,12 @@ ECO_OUTPUT   ?= $(ECO_INPUT)/b0
 ECO_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
 ECO_SDC       = constraints/rxe_b0.sdc
 
+# The stepping the ECO makes and the one it starts from, as the reports
+# name them
+ECO_BEFORE   ?= A0
+ECO_AFTER    ?= B0
+ECO_NAME      = $(shell echo $(ECO_AFTER) | tr A-Z a-z)
+
 # Sign-off corners behind the flow's slow and fast ones
 ECO_SPEF_CORNERS = SS FF
 ECO_SPEF         = $(foreach corner,$(ECO_SPEF_CORNERS),$(ECO_SPEF_DIR)/$(corner).spef)
@@ -319,12 +326,13 @@ $(ECO_OUTPUT)/stamps/eco: FORCE
 $(ECO_OUTPUT)/6_final.odb: $(ECO_OUTPUT)/stamps/eco
 	@mkdir -p $(ECO_OUTPUT)/logs
 	SDC_FILE=$(ECO_SDC) ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_OUTPUT) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+	  ECO_BEFORE=$(ECO_BEFORE) ECO_AFTER=$(ECO_AFTER) \
 	  ECO_SPEF_CORNERS="$(ECO_SPEF_CORNERS)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_ENABLE_SIZES="$(ECO_ENABLE_SIZES)" \
 	  ECO_ENABLE_COPIES=$(ECO_ENABLE_COPIES) ECO_BUFFER_PERCENT=$(ECO_BUFFER_PERCENT) \
 	  ECO_SLEW_SIZES="$(ECO_SLEW_SIZES)" ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) \
-	  $(PNR_RUN) eco/eco.tcl > $(ECO_OUTPUT)/logs/b0_eco.log 2>&1
-	@cat $(ECO_OUTPUT)/reports/b0_eco.txt
+	  $(PNR_RUN) eco/eco.tcl > $(ECO_OUTPUT)/logs/$(ECO_NAME)_eco.log 2>&1
+	@cat $(ECO_OUTPUT)/reports/$(ECO_NAME)_eco.txt
 
 $(ECO_OUTPUT)/6_final.gds: $(ECO_OUTPUT)/6_final.odb flow/gds.py $(MEM_GDS)
 	$(GDS_STREAM) -rd def=$(ECO_OUTPUT)/6_final.def -rd out=$@ > $(ECO_OUTPUT)/logs/6_gds.log 2>&1

@@ -38,8 +38,10 @@ c0_synth: c0_src
 c0_place: c0_src
 	$(C0_MAKE) place
 
+# The closing ECO is the last stage of C0's flow
 c0_route: c0_src
 	$(C0_MAKE) place route
+	$(MAKE) --no-print-directory c0_eco c0_eco_summary
 
 # ==================================================================
 # Benches
@@ -103,7 +105,7 @@ early_c0:
 
 # C0's routed netlist against C0's RTL, with C0's synthesis hints
 equiv_c0:
-	BUILD=$(C0_BUILD) RTL_FILES="$(C0_RTL)" $(EQUIV_RUN) $(C0_BUILD)/6_final.v $(C0_BUILD)/equiv
+	BUILD=$(C0_BUILD) RTL_FILES="$(C0_RTL)" $(EQUIV_RUN) $(C0_FINAL)/6_final.v $(C0_FINAL)/equiv
 
 # The placed design against the floorplan and scan targets, and the
 # routed one against A0's memories and bump pads, the routed targets and
@@ -113,14 +115,14 @@ check_placed_c0:
 	python3 scripts/check_chains.py $(C0_BUILD)/3_2_detail_place.def $(FLOORPLAN_LEFS) --chains $(SCAN_CHAINS)
 
 check_routed_c0:
-	python3 scripts/check_floorplan.py $(C0_BUILD)/6_final.def $(FLOORPLAN_LEFS) --routed --pending signoff/pending \
+	python3 scripts/check_floorplan.py $(C0_FINAL)/6_final.def $(FLOORPLAN_LEFS) --routed --pending signoff/pending \
 	  --key-prefix c0_ --reference $(BUILD)/6_final.def
-	python3 scripts/check_chains.py $(C0_BUILD)/6_final.def $(FLOORPLAN_LEFS) --chains $(SCAN_CHAINS)
-	python3 scripts/check_targets.py --summary $(C0_BUILD)/reports/6_final_summary.json \
+	python3 scripts/check_chains.py $(C0_FINAL)/6_final.def $(FLOORPLAN_LEFS) --chains $(SCAN_CHAINS)
+	python3 scripts/check_targets.py --summary $(C0_FINAL)/reports/6_final_summary.json \
 	  --units $(C0_BUILD)/reports/3_3_place_units.txt --pending signoff/pending --key-prefix c0_
 	python3 scripts/check_pending.py --report $(C0_BUILD)/reports/3_3_place_timing.txt \
-	  --routed $(C0_BUILD)/reports/6_final.txt --pending signoff/pending --key-prefix c0_
-	python3 scripts/bump_sources.py $(C0_BUILD)/6_final.def --check signoff/$(DESIGN)_c0.toml
+	  --routed $(C0_FINAL)/reports/c0_eco.txt --pending signoff/pending --key-prefix c0_
+	python3 scripts/bump_sources.py $(C0_FINAL)/6_final.def --check signoff/$(DESIGN)_c0.toml
 
 # ==================================================================
 # Dropped packet behind stalled ports
@@ -154,3 +156,34 @@ drop_stall_bad: c0_src
 
 scan_shift_c0:
 	PNR_RUN="$(PNR_RUN)" bash scripts/scan_shift.sh --stage $(C0_BUILD)/3_2_detail_place --out $(C0_BUILD)/scan_shift
+
+# ==================================================================
+# Closing ECO
+# ==================================================================
+
+# The flow's routed C0 is closed by B0's hold and transition ECO on the
+# flow's own extraction at both corners, into C0_FINAL, which is C0 as
+# signed off: the flow's repair leaves a few hold ends at the slow corner
+# a fraction of a picosecond short
+C0_FINAL            = $(C0_BUILD)/eco
+C0_ECO_SPEF         = $(C0_BUILD)/eco_spef
+C0_ECO_HOLD_MARGIN  = 0.5
+C0_ECO_SLEW_MARGIN  = 0
+
+.PHONY: c0_eco c0_eco_summary
+
+c0_eco:
+	@mkdir -p $(C0_ECO_SPEF)
+	@for corner in $(ECO_SPEF_CORNERS); do ln -sfn ../6_final.spef $(C0_ECO_SPEF)/$$corner.spef; done
+	$(MAKE) --no-print-directory eco ECO_INPUT=$(C0_BUILD) ECO_OUTPUT=$(C0_FINAL) ECO_SPEF_DIR=$(C0_ECO_SPEF) \
+	  ECO_BEFORE=flow ECO_AFTER=C0 ECO_HOLD_MARGIN=$(C0_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(C0_ECO_SLEW_MARGIN) \
+	  OVERRIDES=$(C0_SETTINGS)
+
+# Utilization, clock and flavour figures of the closed design, with the
+# placed reports of the flow
+c0_eco_summary:
+	@mkdir -p $(C0_FINAL)/reports $(C0_FINAL)/logs
+	@cp $(C0_BUILD)/reports/3_3_place_units.txt $(C0_BUILD)/reports/3_3_place_timing.txt $(C0_FINAL)/reports/
+	SUMMARY_STAGE=6_final BUILD=$(C0_FINAL) SDC_FILE=constraints/rxe_b0.sdc $(PNR_RUN) flow/summary.tcl \
+	  > $(C0_FINAL)/logs/6_summary.log 2>&1
+	@grep -A12 '^Stage' $(C0_FINAL)/logs/6_summary.log

@@ -1,14 +1,19 @@
 # ------------------------------------------------------------------
-# eco.tcl    B0 hold and slew ECO on the routed A0 design
+# eco.tcl    hold and slew ECO on a routed design
 # ------------------------------------------------------------------
 
-# The loader and its checkpoints write into the B0 folder
+# B0 on the routed A0 design, and the closing stage of C0's flow. The
+# loader and its checkpoints write into the output folder, and the
+# reports take the name of the stepping made.
 set stage_input $env(ECO_INPUT)/6_final.odb
 set env(BUILD)  $env(ECO_OUTPUT)
+set before      [expr {[info exists env(ECO_BEFORE)] ? $env(ECO_BEFORE) : "A0"}]
+set after       [expr {[info exists env(ECO_AFTER)] ? $env(ECO_AFTER) : "B0"}]
+set eco_name    [string tolower $after]
 source flow/load_corners.tcl
 source eco/misses.tcl
 
-set report $build/reports/b0_eco.txt
+set report $build/reports/${eco_name}_eco.txt
 set block  [ord::get_db_block]
 
 # ==================================================================
@@ -22,9 +27,9 @@ foreach corner $env(CORNERS) name $env(ECO_SPEF_CORNERS) {
 }
 
 set out [open $report w]
-puts $out "B0 ECO on $stage_input"
+puts $out "$after ECO on $stage_input"
 puts $out ""
-write_misses $out A0 "A0, sign-off parasitics" $env(ECO_HOLD_MARGIN)
+write_misses $out $before "$before, parasitics of $env(ECO_SPEF_DIR)" $env(ECO_HOLD_MARGIN)
 
 # ==================================================================
 # Start state
@@ -294,11 +299,11 @@ flush $out
 # was not touched (DRT-1231); that net's wire is taken up as well and
 # the route is run again
 proc route_changes {} {
-  global build out
+  global build out eco_name
   set block [ord::get_db_block]
   global_route -end_incremental
   set tries 0
-  while {[catch {detailed_route -output_drc $build/reports/b0_route_drc.rpt -verbose 1} message]} {
+  while {[catch {detailed_route -output_drc $build/reports/${eco_name}_route_drc.rpt -verbose 1} message]} {
     if {![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name] || [incr tries] > 5} {
       error $message
     }
@@ -314,13 +319,13 @@ proc route_changes {} {
 
 # The DEF is written before extraction, as in A0's finish
 proc finish_changes {} {
-  global build out env
+  global build out env eco_name
   filler_placement $env(FILL_CELLS)
   global_connect
   check_placement -verbose
 
-  drt::check_drc -output_file $build/reports/b0_drc.rpt
-  set handle  [open $build/reports/b0_drc.rpt]
+  drt::check_drc -output_file $build/reports/${eco_name}_drc.rpt
+  set handle  [open $build/reports/${eco_name}_drc.rpt]
   set markers [regexp -all -line {^\s*violation type} [read $handle]]
   close $handle
   puts $out [format "%-28s %8d" "router DRC markers" $markers]
@@ -338,7 +343,7 @@ proc finish_changes {} {
 route_changes
 finish_changes
 puts $out ""
-write_misses $out B0 "B0, extracted" $env(ECO_HOLD_MARGIN)
+write_misses $out $after "$after, extracted" $env(ECO_HOLD_MARGIN)
 
 # ==================================================================
 # Transition on the extracted wires
@@ -349,7 +354,7 @@ write_misses $out B0 "B0, extracted" $env(ECO_HOLD_MARGIN)
 # that drives a data pin over the limit takes the next size of its kind,
 # and its nets are routed again. A0's cells stay as they are.
 proc data_slew_drivers {file} {
-  global start_cells
+  global start_cells before
   set drivers {}
   set handle [open $file]
   foreach line [split [read $handle] \n] {
@@ -368,7 +373,7 @@ proc data_slew_drivers {file} {
       lappend drivers [list $pin_name {} port]
       continue
     }
-    lappend drivers [list $pin_name $cell [expr {[dict exists $start_cells $cell] ? "A0" : "added"}]]
+    lappend drivers [list $pin_name $cell [expr {[dict exists $start_cells $cell] ? $before : "added"}]]
   }
   close $handle
   return $drivers
@@ -387,9 +392,9 @@ proc next_buffer {master} {
 }
 
 set round 0
-while {[dict get [slew_misses $build/reports/b0_slew_B0.txt] data] > 0 && [incr round] <= $env(ECO_SLEW_ROUNDS)} {
+while {[dict get [slew_misses $build/reports/${eco_name}_slew_$after.txt] data] > 0 && [incr round] <= $env(ECO_SLEW_ROUNDS)} {
   set resized {}
-  foreach item [data_slew_drivers $build/reports/b0_slew_B0.txt] {
+  foreach item [data_slew_drivers $build/reports/${eco_name}_slew_$after.txt] {
     lassign $item pin_name cell kind
     if {$cell in $resized} {
       continue
@@ -447,6 +452,6 @@ while {[dict get [slew_misses $build/reports/b0_slew_B0.txt] data] > 0 && [incr 
   route_changes
   finish_changes
   puts $out ""
-  write_misses $out B0 "B0 after transition round $round, extracted" $env(ECO_HOLD_MARGIN)
+  write_misses $out $after "$after after transition round $round, extracted" $env(ECO_HOLD_MARGIN)
 }
 close $out

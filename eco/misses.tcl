@@ -64,7 +64,7 @@ proc write_misses {out tag title margin} {
   set fast [lindex $::env(CORNERS) end]
   puts $out [format "  %-34s %s" "hold ends under 0 ps ($fast)" [hold_misses $fast 0.0]]
   puts $out [format "  %-34s %s" "hold ends under $margin ps ($fast)" [hold_misses $fast $margin]]
-  set slews [slew_misses $build/reports/b0_slew_$tag.txt]
+  set slews [slew_misses $build/reports/${::eco_name}_slew_$tag.txt]
   puts $out [format "  %-34s %s" "pins over the transition limit" $slews]
   puts $out ""
   flush $out

@@ -8,8 +8,8 @@ patience = 3
 
 [files]
 synth = "build/rxe/c0/1_synth.v"
-def   = "build/rxe/c0/6_final.def"
-gds   = "build/rxe/c0/6_final.gds"
+def   = "build/rxe/c0/eco/6_final.def"
+gds   = "build/rxe/c0/eco/6_final.gds"
 
 # ------------------------------------------------------------------
 # Against A0
