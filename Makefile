@@ -198,6 +198,10 @@ GDS_STREAM    = klayout -zz -r flow/gds.py -rd tech=$(LAYOUT_TECH) \
                   -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))" \
                   -rd layouts="$(abspath $(CELL_GDS) $(MEM_GDS))" -rd empty='^fakeram7_'
 
+.PHONY: mem_gds
+
+mem_gds: $(MEM_GDS)
+
 $(MEM_GDS) &: mem/gen_macros.py
 	$(MAKE) -C mem gds BUILD_DIR=$(abspath $(MEM_GDS_DIR))
 

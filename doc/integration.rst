@@ -17,12 +17,15 @@ and it contains 47 memory macros. The chip carries two tiles, one for each
 Specification and the Zavijava-RXE Interface Specification. This document
 gives what the chip needs to place, connect, time and power the tile.
 
-The tile comes in three steppings. A0 is the routed design of the flow. B0
+The tile comes in four steppings. A0 is the routed design of the flow. B0
 is a hold and slew ECO of the routed A0 database, with the same function,
 clock tree, memories and pins. B1 is a functional ECO of the routed B0
 database that changes only the bubble requests of commit and the refill
 unit, so that bursts into the queues of one bank keep the full start rate
-(section 9). Every stepping is handed off as the views listed below, which
+(section 9). C0 is laid out again from synthesis on A0's floorplan, with
+B1's bubble rules and a register for the held flush beat that removes the
+header-limit erratum of the other three (sections 9 and 12). C0 is the
+stepping for new parts. Every stepping is handed off as the views listed below, which
 ``make handoff`` builds for each stepping into its own folder (section 11).
 
 .. list-table::
@@ -874,6 +877,49 @@ passes (r12_b1), with the IR drop and power of B0 (VDD 0.88%, VSS 1.16%,
 160.7 mW). B1 is handed off with B0's constraints, ``constraints/rxe_b0.sdc``,
 and its abstract is the same as A0's.
 
+C0 is a drop-in replacement for the tile at ``LANES`` = 2. It has A0's
+outline, pins and pin order, memories at the same places and
+orientations, bump pads and clock entry, and the port budgets and
+constraints of B0 (``constraints/rxe_b0.sdc``). Its function is B1's,
+with one difference at the ports: a header write never starts later than
+18 cycles after its window with the write ports ready, where A0, B0 and B1
+can reach 19 (section 12). Its netlist, clock tree and placement are its
+own, so its timing models, parasitics and power differ from B1's and are
+taken from its own views. Its figures are shown below, from its flow
+with the closing ECO (run R13) and its own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 26 30
+
+   * - Figure
+     - C0 of R13
+     - Bound
+   * - Setup, slow corner (ps, ECO report)
+     - +5.2
+     - 0 or more
+   * - Hold, fast corner, 10 ps uncertainty (ps, ECO report)
+     - +2.3
+     - 0 or more
+   * - clk insertion and skew, slow (ps)
+     - 319.0, 49.0
+     - 380, 60
+   * - ctl_clk insertion, slow (ps)
+     - 447.3
+     - 450 within 30
+   * - Utilization
+     - 63.94%
+     - 62% within one point, missed
+   * - Hold buffers, share of cell area
+     - 7,403, 2.43%
+     - under 7%
+   * - SLVT share
+     - 15.61%
+     - at most 28%
+   * - Pin table
+     - equal to A0's
+     - equal
+
 10 Known limitations
 ====================
 
@@ -885,7 +931,9 @@ The following items are open at R12 and its steppings.
   over the four banks asks for none. B1 is the fix and starts such bursts at
   the full two-lane rate (section 9).
 - A0, B0 and B1 miss the header limit by one cycle in one case (section
-  12).
+  12). C0 meets it.
+- C0 routes at 63.94% utilization, over the 63% that the outline allows
+  for the plan's 62% within one point. B0 stands at 63.21%.
 - ``LANES`` = 3 and 4 meet neither the start rate nor the header limit
   (section 7), and only ``LANES`` = 2 has been built and checked.
 - Memory timing, area and power are typical-only estimates, derated by 10%
@@ -930,18 +978,27 @@ reruns the flow.
        and B1's difference from B0 at the bubble-request registers
    * - ``signoff run signoff/rxe_b1.toml``
      - B1's sign-off, in ``build/signoff/rxe_b1``
+   * - ``make c0_route``
+     - C0's RTL and testbench copy in ``build/rxe/c0/src``, and its flow
+       from synthesis to the routed GDS in ``build/rxe/c0``
+   * - ``make equiv_c0 check_routed_c0``
+     - C0 proved equal to its RTL, and its own checks, floorplan against
+       A0's DEF included
+   * - ``signoff run signoff/rxe_c0.toml``
+     - C0's sign-off, in ``build/signoff/rxe_c0``
    * - ``make handoff``
      - the views of section 1 for every stepping, in
-       ``build/rxe/handoff/a0``, ``b0`` and ``b1``, each with a
+       ``build/rxe/handoff/a0``, ``b0``, ``b1`` and ``c0``, each with a
        ``SHA256SUMS`` file
    * - ``make handoff STEPPINGS=a0``
      - the A0 views alone
    * - ``make pin_table``
      - ``doc/pin_order.csv`` again from the routed A0 design
    * - ``make signoff``
-     - the flow, the three steppings, their whole sign-offs in
-       ``build/signoff/rxe``, ``rxe_b0`` and ``rxe_b1``, the project's own
-       checks and the views of every stepping
+     - the flow, every stepping, the whole sign-offs of A0, B0 and C0 in
+       ``build/signoff/rxe``, ``rxe_b0`` and ``rxe_c0``, B1's ECO checks,
+       proofs and benches, the project's own checks and the views of every
+       stepping; ``make signoff_b1`` is B1's whole sign-off
 
 ``A0_BUILD``, ``B0_BUILD`` and ``B1_BUILD`` name the routed folders,
 ``A0_SDC``, ``B0_SDC`` and ``B1_SDC`` the constraints of each stepping, and

@@ -97,6 +97,11 @@ routed_lane() {
   wait $equivalence
 }
 
+# The patched copies and the memory layouts are made once, ahead of the
+# lanes that read them, since two lanes making the same copy at once
+# break it
+step prepare make b1_src c0_src mem_gds
+
 function_lane &
 function_pid=$!
 b1_lane &
@@ -115,7 +120,7 @@ wait $function_pid $b1_pid $c0_pid
 # Results
 # ==================================================================
 
-steps=(mem_views signoff_function own_checks_bad_inputs reset_x start_log walk capacity
+steps=(prepare mem_views signoff_function own_checks_bad_inputs reset_x start_log walk capacity
        b1_bench b1_commit_guard b1_planted signoff_b1_function c0_bench c0_directed pending_seeds
        signoff_c0_function flow_place floorplan_targets scan_chains_placed
        signoff_early flow_route equivalence scan_shift routed_targets slack_drc_integrity

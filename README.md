@@ -33,6 +33,18 @@ erratum of those steppings in
 512-bit register that no ECO may add and goes into the C0 stepping, which
 is built again from synthesis on A0's floorplan.
 
+The C0 stepping is **built and closed, and its whole sign-off is open**
+(see the C0 table below). C0 is A0's RTL with B1's bubble rules and a
+register of its own for the held flush beat (`c0/c0_rtl.patch`), laid out
+by its own flow settings (`c0/config.mk`) on A0's outline, memories, bump
+pads and pins, and closed by B0's hold and transition ECO as the flow's
+last stage (run R13, record [runs/r13_c0.rst](runs/r13_c0.rst)). It meets
+the header limit in the directed run `+test=held_flush`, which gives 19
+cycles on A0's and B1's RTL, and in 400 of 400 seeds of `+test=refill`. Its
+routed utilization of 63.94% misses the 61 to 63% window and is open as
+`c0_routed_utilization`. Release 2.0, a `make signoff` run that signs off
+A0, B0 and C0, has not been made.
+
 The A0 stepping is **signed off**. `make signoff`, run in a fresh clone of
 commit 42c508f with an empty HOME, rebuilt every stage from synthesis
 (run R12) and the whole sign-off command gave SIGNOFF PASS for `rxe` (run
@@ -59,7 +71,7 @@ the rest come from the flow's reports and the project's own scripts.
 | Static IR drop | at most 3% a rail | VDD 0.98%, VSS 1.16% (r12_a0) | VDD 0.88%, VSS 1.16% (r12_b0) | met |
 | Layout rules | the sign-off's deck | drc 3 of 3 (r12_a0) | drc 3 of 3 (r12_b0) | met |
 | Router DRC, antennas | none | 0 markers, 0 violations | 0 markers (ECO report) | met |
-| Utilization, aspect | 62% within 1 point, 1.2 | 62.80%, 1.203 | unchanged outline | met |
+| Utilization, aspect | 62% within 1 point, 1.2 | 62.80%, 1.203 | 63.21% with the ECO's cells (`scripts/area_kinds.py`, measured for C0's record), same outline | A0 met, B0 missed |
 | clk insertion and skew | at most 380 ps, at most 60 ps at each corner | 323.8 ps, 49.1 ps slow; 208.0 ps, 37.7 ps fast | tree frozen | met |
 | ctl_clk insertion | 450 ps within 30 | 447.0 ps slow, 261.5 ps fast | tree frozen | met |
 | SLVT share | at most 28% | 14.12% | 13.67% | met |
@@ -109,6 +121,23 @@ release check of commit e9465e7 and in the first B1 sign-off.
 | Directed commit run | the write-buffer term acts and is needed; fewer bubbles than entries written | 236 bubbles for 256 entries, at most 16 of 18 entries held (A0's RTL 255); with the term removed 180 room assertions; with bit 3 of the bubbles on the way held at 0, 332 bubbles, caught by the bubble bound (`make commit_guard commit_guard_bad commit_flight_bad`, bound added after r12_b1) | met |
 | Hand-off | pin table equal to A0's | `make handoff_b1`: 2,187 pins equal `doc/pin_order.csv` | met |
 | Release check | `make signoff` from a fresh clone, A0, B0 and B1, well inside six hours | SIGNOFF PASS for all three and 27 of 27 steps in 4 h 56 min at commit e9465e7 (sign-offs 5,221 s, 5,244 s and 6,395 s, one after another because one peaks at 36 GB of the machine's 47 GB) | met, with 64 min to spare |
+
+The C0 figures below come from run R13 at commit 787cf9d and its own
+checks; sign-off figures name their run.
+
+| C0 figure | Specification or bound | C0 (`make c0_route`, R13) | State |
+|---|---|---|---|
+| Header window to header write | at most 18 cycles at `LANES` = 2 | 18 in `+test=held_flush` (A0 and B1 19), 18 in `+test=held_flush_one`, 0 late of 400 refill seeds (`make held_flush held_flush_bad seeds_refill_c0`) | met |
+| B1's bench and directed runs | pass unchanged | 17 of 17 runs (`make bench_c0`), directed commit and refill runs, `+test=drop_stall` | met |
+| Mutants, coverage | the sign-off bars | survivors `rxe_commit.sv` 919 and 939, `rxe_qsel.sv` 277 and 202, as B1; the new staging survivor killed by `+test=drop_stall`; lines 99.6%, branches 99.5% by the tile bench alone (function runs on C0's copy) | met |
+| Three and four lanes | listed miss | late headers in 5 of 12 runs, worst 20 and 23 cycles, `start_rate_pct` 69.0 and 54.2 (`make lanes_c0`) | missed, as B1 |
+| Floorplan against A0 | outline, pins, memories, pads | 47 of 47 memories, 98 of 98 pads, 2,187 pins equal (`make check_routed_c0`, `make handoff_c0`) | met |
+| Setup, hold, transition | 22 ps and 5% OCV; 10 ps hold; 120 ps data, 80 ps clock | +5.2 ps, +2.3 ps, no pin over (closing ECO's extraction) | flow figures |
+| Clock | clk 380 ps, skew 60 ps; ctl_clk 450 within 30 | 319.0 ps, 49.0 ps slow, 37.2 ps fast; 447.3 ps | met |
+| Utilization | 62% within 1 point | 63.94% | missed, listed |
+| Hold buffers, SLVT | under 7%, at most 28% | 2.43%, 15.61% | met |
+| Equivalence | routed netlist equals C0's RTL | proved (`make equiv_c0`) | met |
+| Whole sign-off | SIGNOFF PASS | run rxe_c0 started at commit 787cf9d, not finished when this README was written | open |
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure
 and cause. There are two rows, which no sign-off check judges: the placed
@@ -200,9 +229,14 @@ routed checks and the equivalence of the routed netlist with the RTL.
 A third lane runs B1's benches on the patched copy, their failure on A0's
 RTL, the three- and four-lane bank runs, the directed commit run with its
 planted overflow, the planted cases of the B1 ECO checks, and B1's function
-sign-off. `make signoff` rebuilds every stage, makes B0 and B1, runs the
-whole sign-off command on all three steppings, every own check and the
-hand-off. It takes hours and runs outside CI.
+sign-off. Two more lanes run C0: its benches, directed runs and function
+sign-off, and its flow through the closing ECO with the early check, the
+proof of its routed netlist and its own checks against A0's floorplan.
+With two flows side by side CI takes longer than the 30 minutes aimed at.
+`make signoff` rebuilds every stage, makes B0, B1 and C0, runs the whole
+sign-off command on A0, B0 and C0, B1's ECO checks, proofs and benches,
+every own check and the hand-off. It takes hours and runs outside CI; B1's
+whole sign-off is `make signoff_b1`, last run for release 1.1.
 
 | Command | What it does |
 |---|---|
@@ -222,15 +256,21 @@ hand-off. It takes hours and runs outside CI.
 | `make bench_b1 bench_b1_a0 lanes_b1` | every bench run on the B1 copy with the one-bank runs, the same runs failing on A0's RTL, and the bank runs at `LANES` = 3 and 4 |
 | `make commit_guard commit_guard_bad commit_flight_bad` | commit alone at one packet a cycle into one bank; the same with the write-buffer term removed, which must overflow; and with bit 3 of the bubbles on the way held at 0, which must break the bubble bound |
 | `make refill_wait refill_wait_bad` | the refill unit alone against a reference of B1's request rule at the wait limits of 3 and 2, and the same on a copy whose wait is not held at its limit and on A0's refill unit, which must fail |
-| `make seeds_refill` | `+test=refill` over 80 seeds on A0 and B1 (a listed miss, outside CI) |
+| `make seeds_refill check_pending_seeds` | `+test=refill` over 80 seeds on A0 and B1 (a listed miss), and its figures against the open item |
+| `make c0_src c0_route` | C0's RTL and testbench copy, and its flow from synthesis through the closing ECO into `build/rxe/c0/eco` |
+| `make bench_c0 held_flush held_flush_bad drop_stall drop_stall_bad` | B1's bench list and the directed runs on C0's copy; the held flush run failing on A0's and B1's RTL, and the drop run failing on a planted copy |
+| `make seeds_refill_c0 lanes_c0` | 400 refill seeds on C0, and every run at three and four lanes (outside CI) |
+| `make equiv_c0 check_routed_c0 check_placed_c0 scan_shift_c0 early_c0` | C0 against its RTL, its own checks with A0's DEF as the floorplan reference, scan shift, and the sign-off's early check |
+| `make check_floorplan_reference floorplan_reference_bad` | a DEF's memories and bump pads against a reference DEF, and a planted copy with moved, swapped and flipped macros and a moved pad |
+| `make signoff_b1` | B1's whole sign-off, which `make signoff` leaves out for time |
 | `make eco_b1` | B1 stepping: the patched RTL synthesized (`b1_synth`), the changed cones found (`b1_cones`) and copied into the routed B0 design, into `build/rxe/b1/` |
 | `make eco_b1_check eco_b1_bad check_frozen_except frozen_except_bad` | B1's frozen layout against B0 and a planted bad case, and the sign-off's frozen exceptions against the cells the ECO removed |
 | `make equiv_b1 equiv_b1_b0 equiv_b1_b0_bad` | B1 against the patched RTL, B1 against B0 (must differ, only at bubble requests), and a planted difference outside them |
-| `make handoff` | GDS, LEF abstract, netlist, slow and fast timing models and SPEF, and the SDC of each mode, for the A0, B0 and B1 steppings, from their routed folders (`A0_BUILD`, `B0_BUILD`, `B1_BUILD`) |
+| `make handoff` | GDS, LEF abstract, netlist, slow and fast timing models and SPEF, and the SDC of each mode, for the A0, B0, B1 and C0 steppings, from their routed folders (`A0_BUILD`, `B0_BUILD`, `B1_BUILD`, `C0_ROUTED`) |
 | `make handoff_bad` | the view constraints' driving-cell skip on an SDC without driving cells (`tests/cases/`), which must stop the view |
 | `make pin_table` | `doc/pin_order.csv` from the routed DEF |
 | `make mem_views` | the memory views generated afresh in `build/mem/views`, which the sign-off compares with the committed ones |
-| `make signoff` | every stage, the whole sign-off of A0, B0 and B1, every own check and the hand-off (outside CI) |
+| `make signoff` | every stage and stepping, the whole sign-offs of A0, B0 and C0, B1's ECO, proofs and benches, every own check and the hand-off (outside CI) |
 | `make model` | the message model and each run of the commit-pipeline model, at A0's and B1's rules and two to four lanes (needs Debian's `rumur`; outside CI) |
 | `make picture` | the small routed picture in `runs/` |
 | `make ci` | everything CI runs |
@@ -262,7 +302,8 @@ The ASAP7 kit comes from the flow scripts' platform folder
 | `constraints/` | the SDC for the `func`, `shift` and flow modes |
 | `flow/` | one Tcl script a stage and the settings by stage |
 | `handoff/` | scripts of the hand-off views of each stepping |
-| `eco/` | the B0 hold and transition ECO on the routed A0 design, and the B1 patches, design description and functional ECO on the routed B0 design |
+| `eco/` | the hold and transition ECO (B0 on the routed A0 design, and C0's closing stage), and the B1 patches, design description and functional ECO on the routed B0 design |
+| `c0/` | C0's patches, design description, flow settings, make include and directed-run script |
 | `tools/` | tool commands, the synthesis script and hooks |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `scripts/`, `tests/` | own checks, CI script and their bad inputs |
