@@ -15,7 +15,8 @@ from R8 on; routed slack is on extracted wires with propagated clocks.
 Overflow is that of global routing, which detailed routing then cleared.
 A record of each run that decided something follows the table. The file
 ``signoff.csv`` beside it is written by the sign-off command's ``--record``
-option, from the whole sign-off runs of R12 (A0) and of its B0 stepping.
+option, from the whole sign-off runs of R12 (A0), of its B0 and B1 steppings and of
+R13 (C0).
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +221,26 @@ option, from the whole sign-off runs of R12 (A0) and of its B0 stepping.
      - 0
      - as R12, R12 B0 and R12 B1
      - r12_release_1_1.rst
+   * - R13a to R13e
+     - C0 trial flows: A0's RTL with B1's bubble rules and the held-beat register, on A0's outline, memories and pads; constraints, margins and pin placement varied (see the record)
+     - routed, GDS
+     - -4.3 to +14.3 (flow)
+     - not recorded
+     - -1.6 to +4.1 (flow, 10 ps uncertainty)
+     - not recorded
+     - not recorded
+     - not recorded (utilization 63.66% to 64.16%)
+     - r13_c0.rst
+   * - R13
+     - C0's flow (``c0/config.mk``, commit 787cf9d): R13e with hold repaired to the limit after detailed routing and B0's ECO as a closing stage
+     - routed, GDS, whole sign-off (SIGNOFF PASS, rxe_c0)
+     - +5.2 (ECO report), +14.0 (sign-off)
+     - 0
+     - +2.3 (10 ps uncertainty, ECO report), +1.8 (sign-off)
+     - 85
+     - 0
+     - 102,343 / 122,359, 138,057 routed
+     - r13_c0.rst
 
 R8: scan chains and the scan-enable tree
 ========================================

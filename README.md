@@ -33,8 +33,9 @@ erratum of those steppings in
 512-bit register that no ECO may add and goes into the C0 stepping, which
 is built again from synthesis on A0's floorplan.
 
-The C0 stepping is **built and closed, and its whole sign-off is open**
-(see the C0 table below). C0 is A0's RTL with B1's bubble rules and a
+The C0 stepping is **built, closed and signed off**: its whole sign-off
+gave SIGNOFF PASS for `rxe_c0` (29 checks passed, 110 min, at commit
+787cf9d; see the C0 table below), with its utilization open. C0 is A0's RTL with B1's bubble rules and a
 register of its own for the held flush beat (`c0/c0_rtl.patch`), laid out
 by its own flow settings (`c0/config.mk`) on A0's outline, memories, bump
 pads and pins, and closed by B0's hold and transition ECO as the flow's
@@ -132,12 +133,13 @@ checks; sign-off figures name their run.
 | Mutants, coverage | the sign-off bars | survivors `rxe_commit.sv` 919 and 939, `rxe_qsel.sv` 277 and 202, as B1; the new staging survivor killed by `+test=drop_stall`; lines 99.6%, branches 99.5% by the tile bench alone (function runs on C0's copy) | met |
 | Three and four lanes | listed miss | late headers in 5 of 12 runs, worst 20 and 23 cycles, `start_rate_pct` 69.0 and 54.2 (`make lanes_c0`) | missed, as B1 |
 | Floorplan against A0 | outline, pins, memories, pads | 47 of 47 memories, 98 of 98 pads, 2,187 pins equal (`make check_routed_c0`, `make handoff_c0`) | met |
-| Setup, hold, transition | 22 ps and 5% OCV; 10 ps hold; 120 ps data, 80 ps clock | +5.2 ps, +2.3 ps, no pin over (closing ECO's extraction) | flow figures |
+| Setup, hold, transition | 22 ps and 5% OCV; 10 ps hold; 120 ps data, 80 ps clock | +14.0 ps slow, +1.8 ps fast in both modes, worst data pin 107.2 ps (rxe_c0); flow: +5.2 ps, +2.3 ps, no pin over (closing ECO's extraction) | met |
+| IR drop, power | at most 3% a rail; about 115 mW estimated | VDD 0.97%, VSS 1.35%; 163.3 mW (rxe_c0) | met; power a figure |
 | Clock | clk 380 ps, skew 60 ps; ctl_clk 450 within 30 | 319.0 ps, 49.0 ps slow, 37.2 ps fast; 447.3 ps | met |
 | Utilization | 62% within 1 point | 63.94% | missed, listed |
 | Hold buffers, SLVT | under 7%, at most 28% | 2.43%, 15.61% | met |
 | Equivalence | routed netlist equals C0's RTL | proved (`make equiv_c0`) | met |
-| Whole sign-off | SIGNOFF PASS | run rxe_c0 started at commit 787cf9d, not finished when this README was written | open |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 6,600 s (rxe_c0 at commit 787cf9d, `--record` row in `runs/signoff.csv`) | met |
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure
 and cause. There are two rows, which no sign-off check judges: the placed
