@@ -886,7 +886,8 @@ with one difference at the ports: a header write never starts later than
 can reach 19 (section 12). Its netlist, clock tree and placement are its
 own, so its timing models, parasitics and power differ from B1's and are
 taken from its own views. Its figures are shown below, from its flow
-with the closing ECO (run R13) and its own checks.
+with the closing ECO (run R13) and its own checks, and from its whole
+sign-off (run rxe_c0 at commit 787cf9d, SIGNOFF PASS).
 
 .. list-table::
    :header-rows: 1
@@ -901,6 +902,18 @@ with the closing ECO (run R13) and its own checks.
    * - Hold, fast corner, 10 ps uncertainty (ps, ECO report)
      - +2.3
      - 0 or more
+   * - Setup and hold at sign-off, worst of both modes (ps, rxe_c0)
+     - +14.0, +1.8
+     - 0 or more
+   * - Worst data-pin transition (ps, rxe_c0)
+     - 107.2
+     - 120
+   * - Static drop, VDD and VSS (rxe_c0)
+     - 0.97%, 1.35%
+     - 3%
+   * - Power, workload run at TT (mW, rxe_c0)
+     - 163.3
+     - a figure
    * - clk insertion and skew, slow (ps)
      - 319.0, 49.0
      - 380, 60
