@@ -241,6 +241,16 @@ R13 (C0).
      - 0
      - 102,343 / 122,359, 138,057 routed
      - r13_c0.rst
+   * - R13 release 2.0
+     - ``make signoff`` in a fresh clone of fe06046: R12, B0, B1 and R13 (C0) rebuilt, whole sign-offs of A0, C0 and B0, 5 h 21 min
+     - routed, GDS, SIGNOFF PASS for rxe, rxe_c0, rxe_b0
+     - +23.7, +14.0, +23.6 (sign-off)
+     - 0
+     - +4.4, +1.8, +8.3 (sign-off)
+     - 354 (A0), 85 (C0); B0 not routed in full
+     - 0
+     - as R12, R13 and R12 B0
+     - r13_release_2_0.rst
 
 R8: scan chains and the scan-enable tree
 ========================================

@@ -43,8 +43,19 @@ last stage (run R13, record [runs/r13_c0.rst](runs/r13_c0.rst)). It meets
 the header limit in the directed run `+test=held_flush`, which gives 19
 cycles on A0's and B1's RTL, and in 400 of 400 seeds of `+test=refill`. Its
 routed utilization of 63.94% misses the 61 to 63% window and is open as
-`c0_routed_utilization`. Release 2.0, a `make signoff` run that signs off
-A0, B0 and C0, has not been made.
+`c0_routed_utilization`.
+
+**Release 2.0** is commit fe06046: A0, B0 and B1 as in release 1.1, and
+C0. `make signoff` in a fresh clone of fe06046, placed beside the locked
+limits, with an empty HOME, `THREADS` = 8 and `SIGNOFF_JOBS` = 4, rebuilt
+every stage and stepping, gave SIGNOFF PASS for `rxe`, `rxe_c0` and
+`rxe_b0` (29 checks passed each, the lock check included), and all 33
+of its steps passed, in 5 h 21 min (19,258 s). Every routed DEF equals
+the project checkout's build of the same scripts, and the rows that
+`--record` wrote equal [runs/signoff.csv](runs/signoff.csv). B1's whole
+sign-off is not part of it (`make signoff_b1`, last run for release 1.1).
+The run is recorded in [runs/r13_release_2_0.rst](runs/r13_release_2_0.rst);
+later commits change documentation only.
 
 The A0 stepping is **signed off**. `make signoff`, run in a fresh clone of
 commit 42c508f with an empty HOME, rebuilt every stage from synthesis
@@ -122,6 +133,7 @@ release check of commit e9465e7 and in the first B1 sign-off.
 | Directed commit run | the write-buffer term acts and is needed; fewer bubbles than entries written | 236 bubbles for 256 entries, at most 16 of 18 entries held (A0's RTL 255); with the term removed 180 room assertions; with bit 3 of the bubbles on the way held at 0, 332 bubbles, caught by the bubble bound (`make commit_guard commit_guard_bad commit_flight_bad`, bound added after r12_b1) | met |
 | Hand-off | pin table equal to A0's | `make handoff_b1`: 2,187 pins equal `doc/pin_order.csv` | met |
 | Release check | `make signoff` from a fresh clone, A0, B0 and B1, well inside six hours | SIGNOFF PASS for all three and 27 of 27 steps in 4 h 56 min at commit e9465e7 (sign-offs 5,221 s, 5,244 s and 6,395 s, one after another because one peaks at 36 GB of the machine's 47 GB) | met, with 64 min to spare |
+| Release 2.0 check | `make signoff` from a fresh clone, A0, B0 and C0 signed off, within six hours | SIGNOFF PASS for `rxe`, `rxe_c0` and `rxe_b0` and 33 of 33 steps in 5 h 21 min at commit fe06046 (sign-offs 5,945 s, 6,504 s and 5,919 s, one after another) | met |
 
 The C0 figures below come from run R13 at commit 787cf9d and its own
 checks; sign-off figures name their run.
@@ -139,7 +151,8 @@ checks; sign-off figures name their run.
 | Utilization | 62% within 1 point | 63.94% | missed, listed |
 | Hold buffers, SLVT | under 7%, at most 28% | 2.43%, 15.61% | met |
 | Equivalence | routed netlist equals C0's RTL | proved (`make equiv_c0`) | met |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 6,600 s (rxe_c0 at commit 787cf9d, `--record` row in `runs/signoff.csv`) | met |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 6,600 s (rxe_c0 at commit 787cf9d, `--record` row in `runs/signoff.csv`), and again in release 2.0's check of commit fe06046 (6,504 s, same figures) | met |
+| Coverage with extra benches | the sign-off bars | lines 100% of 2,101, branches 100% of 778 (rxe_c0, with the directed runs as extra benches) | met |
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure
 and cause. There are two rows, which no sign-off check judges: the placed
