@@ -48,11 +48,13 @@ c0_route: c0_src
 # ==================================================================
 
 # Every run of B1's bench list and B1's directed runs on C0's copy, the
-# held flush beat ahead of two header beats and of one-beat frames, and a
-# dropped packet behind stalled ports
-C0_NEW_RUNS = $(B1_NEW_RUNS);+test=held_flush +seed=1;+test=held_flush_one +seed=1;+test=drop_stall +seed=1
-C0_BENCH    = BENCH_TB=$(C0_SRC)/tb BENCH_COPY=C0 BENCH_NEW_RUNS="$(C0_NEW_RUNS)" $(B1_BENCH)
-C0_TARGETS  = bench_c0 commit_guard_c0 refill_wait_c0 held_flush held_flush_bad lanes_c0 seeds_refill_c0
+# held flush beat ahead of two header beats and of one-beat frames, a
+# dropped packet behind stalled ports, accesses withdrawn by a control
+# reset, and the beats that admission control must not hold
+C0_PORT_RUNS = +test=ctl_withdraw +seed=1;+test=split_rate +seed=1;+test=pause_last +seed=1
+C0_NEW_RUNS  = $(B1_NEW_RUNS);+test=held_flush +seed=1;+test=held_flush_one +seed=1;+test=drop_stall +seed=1;$(C0_PORT_RUNS)
+C0_BENCH     = BENCH_TB=$(C0_SRC)/tb BENCH_COPY=C0 BENCH_NEW_RUNS="$(C0_NEW_RUNS)" $(B1_BENCH)
+C0_TARGETS   = bench_c0 commit_guard_c0 refill_wait_c0 held_flush held_flush_bad lanes_c0 seeds_refill_c0
 
 .PHONY: $(C0_TARGETS)
 
@@ -187,3 +189,38 @@ c0_eco_summary:
 	SUMMARY_STAGE=6_final BUILD=$(C0_FINAL) SDC_FILE=constraints/rxe_b0.sdc $(PNR_RUN) flow/summary.tcl \
 	  > $(C0_FINAL)/logs/6_summary.log 2>&1
 	@grep -A12 '^Stage' $(C0_FINAL)/logs/6_summary.log
+
+# ==================================================================
+# Withdrawn accesses and admission holds
+# ==================================================================
+
+# Accesses withdrawn by the reset master before their handshake, 256-byte
+# split frames at one beat a cycle, and a last beat after a pause while
+# every place in flight is taken must pass on C0. A0's and B1's RTL, run
+# with C0's testbench, must fail on these checks alone.
+.PHONY: ctl_withdraw ctl_withdraw_bad split_rate split_rate_bad pause_last pause_last_bad
+
+C0_WITHDRAW_TEXT = ctl_withdraw: withdrawn access
+C0_RATE_TEXT     = split_rate: beat rate below one a cycle
+C0_PAUSE_TEXT    = pause_last: last beat held after a pause
+
+ctl_withdraw: c0_src
+	@bash c0/held_flush.sh pass $(C0_BUILD)/ctl_withdraw $(C0_SRC)/rtl $(C0_SRC)/tb ctl_withdraw
+
+ctl_withdraw_bad: c0_src b1_src
+	@bash c0/held_flush.sh fail $(C0_BUILD)/ctl_withdraw_a0 rtl $(C0_SRC)/tb ctl_withdraw "$(C0_WITHDRAW_TEXT)"
+	@bash c0/held_flush.sh fail $(C0_BUILD)/ctl_withdraw_b1 $(B1_SRC)/rtl $(C0_SRC)/tb ctl_withdraw "$(C0_WITHDRAW_TEXT)"
+
+split_rate: c0_src
+	@bash c0/held_flush.sh pass $(C0_BUILD)/split_rate $(C0_SRC)/rtl $(C0_SRC)/tb split_rate
+
+split_rate_bad: c0_src b1_src
+	@bash c0/held_flush.sh fail $(C0_BUILD)/split_rate_a0 rtl $(C0_SRC)/tb split_rate "$(C0_RATE_TEXT)"
+	@bash c0/held_flush.sh fail $(C0_BUILD)/split_rate_b1 $(B1_SRC)/rtl $(C0_SRC)/tb split_rate "$(C0_RATE_TEXT)"
+
+pause_last: c0_src
+	@bash c0/held_flush.sh pass $(C0_BUILD)/pause_last $(C0_SRC)/rtl $(C0_SRC)/tb pause_last
+
+pause_last_bad: c0_src b1_src
+	@bash c0/held_flush.sh fail $(C0_BUILD)/pause_last_a0 rtl $(C0_SRC)/tb pause_last "$(C0_PAUSE_TEXT)"
+	@bash c0/held_flush.sh fail $(C0_BUILD)/pause_last_b1 $(B1_SRC)/rtl $(C0_SRC)/tb pause_last "$(C0_PAUSE_TEXT)"

@@ -1,25 +1,25 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------
-# held_flush.sh    directed held flush beat run, judged pass or fail
+# held_flush.sh    directed testbench run, judged pass or fail
 # ------------------------------------------------------------------
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Usage: held_flush.sh pass|fail OUT RTL_DIR TB_DIR [TEST]
+# Usage: held_flush.sh pass|fail OUT RTL_DIR TB_DIR [TEST [TEXT]]
 # In pass mode the last BENCH line must be BENCH PASS. In fail mode the
-# run must end in BENCH FAIL and every error must be a header written 19
-# cycles after its header window.
+# run must end in BENCH FAIL and every error must contain TEXT, which by
+# default is that of a header written 19 cycles after its header window.
 mode=${1:?mode}
 out=${2:?output folder}
 rtl=${3:?RTL folder}
 tb=${4:?testbench folder}
 test=${5:-held_flush}
+expected=${6:-19 cycles after its header window (limit 18)}
 seconds=${HELD_FLUSH_SECONDS:-120}
-late="19 cycles after its header window (limit 18)"
 
 case $mode in
   pass|fail) ;;
-  *) echo "usage: $0 pass|fail OUT RTL_DIR TB_DIR [TEST]" >&2; exit 2 ;;
+  *) echo "usage: $0 pass|fail OUT RTL_DIR TB_DIR [TEST [TEXT]]" >&2; exit 2 ;;
 esac
 if [ -z "${SIM_BENCH:-}" ]; then
   echo "FAIL $test: no simulator command"
@@ -69,11 +69,11 @@ if [ "$mode" = pass ]; then
   exit 0
 fi
 
-# The error count and the late headers must agree, because the bench
+# The error count and the expected errors must agree, because the bench
 # shows only the first 25 errors
 errors=$(sed -n 's/^BENCH FAIL: \([0-9]*\) errors$/\1/p' "$log" | tail -n 1)
-late_lines=$(grep -cF -- "$late" "$log")
-other=$(grep "^BENCH FAIL" "$log" | grep -vF -- "$late" | grep -vE "^BENCH FAIL: [0-9]+ errors$")
+matched=$(grep "^BENCH FAIL" "$log" | grep -cF -- "$expected")
+other=$(grep "^BENCH FAIL" "$log" | grep -vF -- "$expected" | grep -vE "^BENCH FAIL: [0-9]+ errors$")
 if [ "$last" = "BENCH PASS" ]; then
   echo "FAIL $test: $rtl passed but must fail (log $log)"
   exit 1
@@ -83,9 +83,9 @@ if [ -n "$other" ]; then
   echo "FAIL $test: $rtl fails in another way (log $log)"
   exit 1
 fi
-if [ "$late_lines" -eq 0 ] || [ -z "$errors" ] || [ "$errors" -ne "$late_lines" ]; then
-  echo "FAIL $test: $rtl gives ${errors:-no} errors and $late_lines headers at 19 cycles (log $log)"
+if [ "$matched" -eq 0 ] || [ -z "$errors" ] || [ "$errors" -ne "$matched" ]; then
+  echo "FAIL $test: $rtl gives ${errors:-no} errors and $matched with \"$expected\" (log $log)"
   exit 1
 fi
-echo "$test: $rtl: $last, $late_lines headers at 19 cycles"
+echo "$test: $rtl: $last, $matched errors with \"$expected\""
 exit 0

@@ -64,11 +64,13 @@ flow_lane() {
 }
 
 # C0's copy: every bench run of B1 and the held flush runs, which must
-# fail on A0's and B1's RTL, the directed runs, the header check of the
-# open items, and C0's function sign-off
+# fail on A0's and B1's RTL, the directed runs, the port runs, which must
+# fail on A0's and B1's RTL as well, the header check of the open items,
+# and C0's function sign-off
 c0_lane() {
   step c0_bench make bench_c0 held_flush held_flush_bad
   step c0_directed make commit_guard_c0 refill_wait_c0 drop_stall drop_stall_bad
+  step c0_port_runs make ctl_withdraw ctl_withdraw_bad split_rate split_rate_bad pause_last pause_last_bad
   step pending_seeds make check_pending_seeds
   step signoff_c0_function signoff run signoff/rxe_c0.toml --only design,bench,mutants,coverage \
     --out build/signoff/ci_c0_function
@@ -121,7 +123,7 @@ wait $function_pid $b1_pid $c0_pid
 # ==================================================================
 
 steps=(prepare mem_views signoff_function own_checks_bad_inputs reset_x start_log walk capacity
-       b1_bench b1_commit_guard b1_planted signoff_b1_function c0_bench c0_directed pending_seeds
+       b1_bench b1_commit_guard b1_planted signoff_b1_function c0_bench c0_directed c0_port_runs pending_seeds
        signoff_c0_function flow_place floorplan_targets scan_chains_placed
        signoff_early flow_route equivalence scan_shift routed_targets slack_drc_integrity
        scan_chains_routed routed_clock_targets floorplan_reference c0_flow signoff_c0_early c0_equivalence

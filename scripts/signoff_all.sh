@@ -99,7 +99,8 @@ step model                 side     7 ""                make model
 # C0: laid out again by its own flow on A0's floorplan, its benches and
 # directed runs, own checks against A0, proof and whole sign-off
 step signoff_c0            signoff 100 "c0_flow"        signoff run signoff/rxe_c0.toml -j "$jobs" --record --out build/signoff/rxe_c0
-step bench_c0              side     4 "c0_src"          make bench_c0 held_flush held_flush_bad drop_stall drop_stall_bad commit_guard_c0 refill_wait_c0
+step bench_c0              side     4 "c0_src"          make bench_c0 held_flush held_flush_bad drop_stall drop_stall_bad commit_guard_c0 refill_wait_c0 \
+                                                            ctl_withdraw ctl_withdraw_bad split_rate split_rate_bad pause_last pause_last_bad
 step seeds                 side     2 "c0_src"          make check_pending_seeds
 step c0_checks             side     2 "c0_flow flow"    make check_routed_c0 check_placed_c0 scan_shift_c0 floorplan_reference_bad
 step equiv_c0              side     2 "c0_flow"         make equiv_c0

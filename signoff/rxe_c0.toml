@@ -83,13 +83,16 @@ model = ["mem/fakeram7_256x32.v"]
 
 # One-bank bursts with refills running, on one queue and on forty, the
 # held flush beat ahead of two header beats and ahead of one-beat frames,
-# and a dropped packet behind stalled write ports
+# a dropped packet behind stalled write ports, accesses withdrawn by a
+# control reset, 256-byte split frames at one beat a cycle, and a last
+# beat after a pause with every place in flight taken
 [[extra_bench]]
 top       = "rxe_tb"
 files     = ["build/rxe/c0/src/tb/rxe_ref_pkg.sv", "build/rxe/c0/src/tb/rxe_frame_pkg.sv",
              "build/rxe/c0/src/tb/rxe_traffic_pkg.sv", "build/rxe/c0/src/tb/rxe_tb.sv"]
 plusargs  = ["+test=bank_one +seed=1", "+test=bank_forty +seed=1", "+test=held_flush +seed=1",
-             "+test=held_flush_one +seed=1", "+test=drop_stall +seed=1"]
+             "+test=held_flush_one +seed=1", "+test=drop_stall +seed=1", "+test=ctl_withdraw +seed=1",
+             "+test=split_rate +seed=1", "+test=pause_last +seed=1"]
 timescale = "1ns/1ps"
 
 # Commit alone at one packet a cycle into one bank, the only run in which
