@@ -220,6 +220,9 @@ $(REPORTS)/6_final_summary.json: $(BUILD)/6_final.odb flow/summary.tcl | $(LOGS)
 check_routed: $(BUILD)/6_final.odb
 	python3 scripts/check_floorplan.py $(BUILD)/6_final.def $(FLOORPLAN_LEFS) --routed --pending signoff/pending
 
+# The placed timing stage writes the unit counts beside its report
+$(REPORTS)/3_3_place_units.txt: $(REPORTS)/3_3_place_timing.txt
+
 # Routed outline, clock tree and SLVT share against their targets
 check_targets: $(REPORTS)/6_final_summary.json $(REPORTS)/3_3_place_units.txt
 	python3 scripts/check_targets.py --summary $< --units $(REPORTS)/3_3_place_units.txt --pending signoff/pending

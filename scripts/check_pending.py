@@ -14,25 +14,62 @@ FIGURES = [
 ]
 
 
+# The text of a slack row begins with the worst slack and the failing
+# endpoints it allows, such as "-12.4 ps (R12) on one path" or "-3.0 ps
+# on 14 endpoints". A run may stand in parentheses after the slack, and
+# the count is a numeral or a word up to ten, of endpoints, ends or paths.
+COUNT_WORDS = {"one": 1, "two": 2, "three": 3, "four": 4, "five": 5,
+               "six": 6, "seven": 7, "eight": 8, "nine": 9, "ten": 10}
+SLACK_ROW   = re.compile(r"(-?\d+(?:\.\d+)?) ps(?: \([^)]*\))? on (\d{1,3}(?:,\d{3})+|\d+|"
+                         + "|".join(COUNT_WORDS) + r") (?:endpoint|end|path)s?\b")
+
+
 def read_pending(path):
-    keys = set()
-    try:
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if words and not words[0].startswith("#"):
-                    keys.add(words[0])
-    except FileNotFoundError:
-        pass
-    return keys
+    rows = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split(None, 1)
+            if words and not words[0].startswith("#"):
+                rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
+
+
+def listed_slack(text):
+    match = SLACK_ROW.match(text)
+    if not match:
+        return None
+    count = match.group(2)
+    return float(match.group(1)), COUNT_WORDS[count] if count in COUNT_WORDS else int(count.replace(",", ""))
+
+
+def judge_slack(key, worst, count, pending):
+    if key not in pending:
+        return ("FAIL", "negative and not listed as open") if worst < 0 else ("PASS", "met")
+    if worst >= 0:
+        return "FAIL", "met, so its open item must be removed"
+    listed = listed_slack(pending[key])
+    if listed is None:
+        return "FAIL", "open item unparsed, its text must begin '<worst> ps on <count> endpoints'"
+    allowed, allowed_count = listed
+    limit = f"listed {allowed:.1f} ps on {allowed_count} endpoint{'s' if allowed_count != 1 else ''}"
+    if worst < allowed:
+        return "FAIL", f"below the {limit}"
+
+    # The routed reports count no failing endpoints, so a routed miss
+    # cannot be held to its row and fails even when listed
+    if count is None:
+        return "FAIL", f"no count of failing endpoints to hold to the {limit}"
+    if count > allowed_count:
+        return "FAIL", f"more endpoints than the {limit}"
+    return "PASS", f"within the {limit}"
 
 
 def read_report(path):
     figures = {}
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"\s*(setup|hold)\s+(-?\d+(?:\.\d+)?)\s+(-?\d+(?:\.\d+)?)\s+(\d+)", line)
-            if match:
+            match = re.match(r"\s*(setup|hold)\s+(-?\d+(?:\.\d+)?)\s+(-?\d+(?:\.\d+)?)\s+(\d+)\s*$", line)
+            if match and match.group(1) not in figures:
                 figures[match.group(1)] = (float(match.group(2)), float(match.group(3)), int(match.group(4)))
     return figures
 
@@ -64,15 +101,18 @@ def check_routed(path, pending):
             failures += 1
             continue
         value = figures[name]
-        bad = value > 0 if name == "drc" else value[0] < 0
-        shown = f"{value} markers" if name == "drc" else f"worst {value[0]:.1f} ps, total {value[1]:.1f} ps"
-        listed = key in pending
-        if bad and not listed:
-            status, note = "FAIL", "not listed as open"
-        elif not bad and listed:
-            status, note = "FAIL", "met, so its open item must be removed"
+        if name == "drc":
+            listed = key in pending
+            if value > 0 and not listed:
+                status, note = "FAIL", "not listed as open"
+            elif value == 0 and listed:
+                status, note = "FAIL", "met, so its open item must be removed"
+            else:
+                status, note = "PASS", "listed as open" if listed else "met"
+            shown = f"{value} markers"
         else:
-            status, note = "PASS", "listed as open" if listed else "met"
+            status, note = judge_slack(key, value[0], None, pending)
+            shown = f"worst {value[0]:.1f} ps, total {value[1]:.1f} ps"
         failures += status == "FAIL"
         print(f"{status}  {key:<24} {shown} ({note})")
     return failures
@@ -188,9 +228,14 @@ def main():
                         help="prefix of the open-item keys of a stepping other than the flow's own, such as c0_")
     args = parser.parse_args()
 
-    pending = {key[len(args.key_prefix):] for key in read_pending(args.pending) if key.startswith(args.key_prefix)}
     if not args.report and not args.seeds:
         parser.error("give --report, --seeds or both")
+    try:
+        rows = read_pending(args.pending)
+    except OSError as error:
+        print(f"FAIL  {args.pending} cannot be read ({error.strerror})")
+        return 1
+    pending = {key[len(args.key_prefix):]: text for key, text in rows.items() if key.startswith(args.key_prefix)}
     failures = 0
     if args.seeds:
         failures += check_seeds(args.seeds, pending, args.clean_only)
@@ -209,16 +254,7 @@ def main():
             failures += 1
             continue
         worst, total, count = figures[label]
-        listed = key in pending
-        if worst < 0 and not listed:
-            status = "FAIL"
-            note = "negative and not listed as open"
-        elif worst >= 0 and listed:
-            status = "FAIL"
-            note = "met, so its open item must be removed"
-        else:
-            status = "PASS"
-            note = "listed as open" if listed else "met"
+        status, note = judge_slack(key, worst, count, pending)
         failures += status == "FAIL"
         print(f"{status}  {key:<20} worst {worst:.1f} ps, total {total:.1f} ps, {count} endpoints ({note})")
     if args.routed:

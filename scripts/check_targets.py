@@ -6,6 +6,7 @@
 import argparse
 import json
 import math
+import re
 import sys
 
 # ==================================================================
@@ -33,9 +34,13 @@ TARGETS = [
     ("slvt_share",             None,      None,   "slvt_pct",        None,  28.0,  "%"),
 ]
 
-# Zavijava-RXE Specification, section 1: about 125,000 placed cells at
+# Zavijava-RXE Specification, section 1: about 85,000 placed cells at
 # LANES = 2, held within 10%
-PLACED_CELLS = ("placed_cells", 112500, 137500)
+PLACED_CELLS = ("placed_cells", 76500, 93500)
+
+# The text of an open size row begins with the placed count it allows,
+# such as "122,015 placed cells (R12) ...", and a larger count fails
+CELLS_ROW = re.compile(r"(\d{1,3}(?:,\d{3})+|\d+) (?:placed )?cells\b")
 
 
 # ==================================================================
@@ -43,13 +48,13 @@ PLACED_CELLS = ("placed_cells", 112500, 137500)
 # ==================================================================
 
 def read_pending(path):
-    keys = set()
+    rows = {}
     with open(path) as handle:
         for line in handle:
-            words = line.split()
+            words = line.split(None, 1)
             if words and not words[0].startswith("#"):
-                keys.add(words[0])
-    return keys
+                rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
 
 
 class Missing(Exception):
@@ -119,10 +124,11 @@ def main():
     args = parser.parse_args()
 
     try:
-        pending = {key[len(args.key_prefix):] for key in read_pending(args.pending) if key.startswith(args.key_prefix)}
+        rows = read_pending(args.pending)
     except OSError as error:
         print(f"FAIL  {args.pending} cannot be read ({error.strerror})")
         return 1
+    pending = {key[len(args.key_prefix):]: text for key, text in rows.items() if key.startswith(args.key_prefix)}
     try:
         with open(args.summary) as handle:
             summary = json.load(handle)
@@ -176,12 +182,19 @@ def main():
     else:
         met = lowest <= cells <= highest
         listed = key in pending
+        allowed = CELLS_ROW.match(pending[key]) if listed else None
         if not met and not listed:
             status, note = "FAIL", "missed and not listed as open"
         elif met and listed:
             status, note = "FAIL", "met, so its open item must be removed"
+        elif not listed:
+            status, note = "PASS", "met"
+        elif not allowed:
+            status, note = "FAIL", "open item unparsed, its text must begin '<count> placed cells'"
+        elif cells > int(allowed.group(1).replace(",", "")):
+            status, note = "FAIL", f"missed, over the listed {allowed.group(1)}"
         else:
-            status, note = "PASS", "missed, listed as open" if listed else "met"
+            status, note = "PASS", f"missed, within the listed {allowed.group(1)}"
         failures += status == "FAIL"
         print(f"{status}  {key:<24} {cells:,}, limit {lowest:,} to {highest:,} ({note})")
 

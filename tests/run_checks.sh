@@ -30,6 +30,20 @@ expect_failure check_pending_unlisted "negative and not listed" \
   python3 scripts/check_pending.py --report tests/cases/place_timing_unlisted.txt --pending tests/cases/pending_empty
 expect_failure check_pending_missing "does not exist" \
   python3 scripts/check_pending.py --report tests/cases/no_such_report.txt --pending tests/cases/pending_empty
+expect_failure check_pending_below_row "FAIL  placed_setup_slack   worst -100.0 ps, total -9875.0 ps, 200 endpoints (below the listed -12.4 ps on 1 endpoint)" \
+  python3 scripts/check_pending.py --report tests/cases/place_timing_regressed.txt --pending tests/cases/pending_slack_rows
+expect_failure check_pending_more_ends "FAIL  placed_setup_slack   worst -8.0 ps, total -19.5 ps, 3 endpoints (more endpoints than the listed -12.4 ps on 1 endpoint)" \
+  python3 scripts/check_pending.py --report tests/cases/place_timing_more_ends.txt --pending tests/cases/pending_slack_rows
+expect_failure check_pending_c0_row "FAIL  placed_setup_slack   worst -12.5 ps, total -40.0 ps, 6 endpoints (below the listed -5.0 ps on 2 endpoints)" \
+  python3 scripts/check_pending.py --report tests/cases/place_timing_unlisted.txt --pending tests/cases/pending_slack_rows \
+  --key-prefix c0_
+expect_failure check_pending_unparsed_row "FAIL  placed_setup_slack   worst -12.5 ps, total -40.0 ps, 6 endpoints (open item unparsed" \
+  python3 scripts/check_pending.py --report tests/cases/place_timing_unlisted.txt --pending tests/cases/pending_slack_unparsed
+expect_failure check_pending_slack_stale "FAIL  placed_setup_slack   worst 2.5 ps, total 0.0 ps, 0 endpoints (met, so" \
+  python3 scripts/check_pending.py --report tests/cases/place_timing_met.txt --pending tests/cases/pending_slack_rows
+expect_failure check_pending_routed_count "FAIL  routed_slow_setup_slack  worst -3.0 ps, total -5.2 ps (no count of failing endpoints" \
+  python3 scripts/check_pending.py --report tests/cases/place_timing_met.txt --routed tests/cases/routed_setup_missed.txt \
+  --pending tests/cases/pending_routed_slack
 expect_failure check_pending_router_drc "router_drc               3 markers (not listed" \
   python3 scripts/check_pending.py --report tests/cases/place_timing_met.txt --routed tests/cases/routed_drc.txt \
   --pending tests/cases/pending_empty
@@ -58,6 +72,15 @@ expect_failure check_targets_stale "clk_skew_slow            52.7 ps, limit at m
 expect_failure check_targets_cells "FAIL  placed_cells             171,230" \
   python3 scripts/check_targets.py --summary tests/cases/targets_met.json --units tests/cases/place_units_oversize.txt \
   --pending tests/cases/pending_empty
+expect_failure check_targets_cells_over_row "FAIL  placed_cells             171,230, limit 76,500 to 93,500 (missed, over the listed 122,015)" \
+  python3 scripts/check_targets.py --summary tests/cases/targets_met.json --units tests/cases/place_units_oversize.txt \
+  --pending tests/cases/targets_pending_cells
+expect_failure check_targets_cells_unparsed "FAIL  placed_cells             171,230, limit 76,500 to 93,500 (open item unparsed" \
+  python3 scripts/check_targets.py --summary tests/cases/targets_met.json --units tests/cases/place_units_oversize.txt \
+  --pending tests/cases/targets_pending_cells_unparsed
+expect_failure check_targets_cells_stale "FAIL  placed_cells             84,728, limit 76,500 to 93,500 (met, so" \
+  python3 scripts/check_targets.py --summary tests/cases/targets_met.json --units tests/cases/place_units_met.txt \
+  --pending tests/cases/targets_pending_cells
 
 expect_failure pin_table_moved "clk: input clock south M5 9.324 in the layout" \
   python3 scripts/pin_table.py tests/cases/pin_order_moved.def --check tests/cases/pin_order_clocks.csv
