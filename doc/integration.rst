@@ -881,9 +881,12 @@ C0 is a drop-in replacement for the tile at ``LANES`` = 2. It has A0's
 outline, pins and pin order, memories at the same places and
 orientations, bump pads and clock entry, and the port budgets and
 constraints of B0 (``constraints/rxe_b0.sdc``). Its function is B1's,
-with one difference at the ports: a header write never starts later than
-18 cycles after its window with the write ports ready, where A0, B0 and B1
-can reach 19 (section 12). Its netlist, clock tree and placement are its
+with three differences at the ports, one for each erratum of section 12.
+A header write never starts later than 18 cycles after its window with the
+write ports ready, where A0, B0 and B1 can reach 19. An AXI4-Lite access
+whose valids fall before its handshake is not carried out. Admission
+control holds only first beats, so 256-byte split frames are accepted at
+one beat a cycle. Its netlist, clock tree and placement are its
 own, so its timing models, parasitics and power differ from B1's and are
 taken from its own views. Its figures are shown below, from its flow
 with the closing ECO (run R13) and its own checks, and from its whole
@@ -943,8 +946,11 @@ The following items are open at R12 and its steppings.
   stored entry on (Zavijava-RXE Specification, section 6.4). Traffic spread
   over the four banks asks for none. B1 is the fix and starts such bursts at
   the full two-lane rate (section 9).
-- A0, B0 and B1 miss the header limit by one cycle in one case (section
-  12). C0 meets it.
+- A0, B0 and B1 miss the header limit by one cycle in one case, carry out
+  an AXI4-Lite access withdrawn by a control reset, and let admission hold
+  beats that cannot start a frame (section 12). C0 has none of the three.
+- Every stepping places about 122,000 to 124,000 cells at ``LANES`` = 2,
+  over the planned size of about 85,000 placed cells within 10%.
 - C0 routes at 63.94% utilization, over the 63% that the outline allows
   for the plan's 62% within one point. B0 stands at 63.21%.
 - ``LANES`` = 3 and 4 meet neither the start rate nor the header limit
@@ -1055,3 +1061,52 @@ an ECO may not add. The C0 stepping carries it and meets the limit at
 ``LANES`` = 2 (section 9). At three and four lanes the limit is missed for
 another cause in every stepping (section 7).
 
+
+12.2 Withdrawn AXI4-Lite access carried out in A0, B0 and B1
+------------------------------------------------------------
+
+In A0, B0 and B1 the slave can carry out an access that never had a
+handshake. The slave takes an access when it sees the valids, raises its
+ready signals for the next edge and treats that edge as the handshake
+without looking at the valids again. A master that is reset with the slave
+drops its valids as soon as ``ctl_rst_n`` falls, while the slave's own
+domain enters reset three to four cycles later. An access withdrawn in that
+gap therefore still takes effect: a register write is made, a ``QUEUE_CMD``
+write resets its queue and discards the queue's cached buffers, and a
+``SCRATCH`` access is answered before the slave enters reset.
+
+The directed run ``+test=ctl_withdraw`` withdraws a ``DEV_CFG`` write, a
+``QUEUE_CMD`` write and ``SCRATCH`` accesses at four phases of the fall. On
+A0's and on B1's RTL the ``DEV_CFG`` write takes effect at all four phases,
+the four queues lose their buffers and the ``SCRATCH`` accesses are
+answered (``make ctl_withdraw_bad``). C0 drops an access whose valids have
+fallen by the ready edge, with no effect and no response.
+
+Systems with A0, B0 or B1 must keep the AXI4-Lite master's valids up
+until the slave has entered reset, four ``ctl_clk`` cycles after
+``ctl_rst_n`` falls, or must not offer an access while a control reset may
+be asserted.
+
+12.3 Admission holds beats that cannot start a frame in A0, B0 and B1
+----------------------------------------------------------------------
+
+In A0, B0 and B1 admission control can hold a beat that does not start a
+frame. The ingress decides ``rx_tready`` a cycle ahead and takes the beat
+at the port to be the last of its frame whether or not it is offered, so
+while a first beat is taken beat 1 is held, and while the port is idle
+before a last beat that beat is held, whenever the owed write beats exceed
+``ADMIT_BEATS`` or the frames in flight are full. The room of the skid
+buffer is counted the same way, so an idle port costs the next beat a cycle
+while a window waits in the skid buffer. No data is lost; only the rate
+falls.
+
+Back-to-back 256-byte split frames of every kind over 256 queues, with
+refills running and both write ports ready, are the case that matters. On
+A0's and on B1's RTL the ingress refuses a beat in 249 of 4,249 cycles and the worst
+window of 100 cycles takes 93 beats, against 100 in every window on C0
+(``+test=split_rate``, ``make split_rate_bad``). Unsplit 256-byte frames
+and the mixed stream of ``+test=workload`` keep ``beat_rate_pct`` at 100.
+A last beat offered after a pause while every place in flight is taken is
+accepted a cycle late after some pauses (``+test=pause_last``). C0 forms
+the admission and room terms for each value of ``rx_tvalid`` and
+``rx_tlast`` and meets the rate.

@@ -212,7 +212,9 @@ is padded. It is also low for a beat that may complete a header window when
 the window could not be dispatched by the second cycle after its
 acceptance, because of a busy lane, an owed bubble or a window ahead of it.
 A first beat that the port has not yet presented counts as such a beat.
-Other beats are not held for lanes or bubbles.
+Any beat can still be held in the first two cycles after a
+window-completing beat is accepted, while that window waits in the
+two-entry skid buffer for its dispatch and both entries are full.
 
 4 Write ports
 =============
@@ -383,8 +385,11 @@ packet has been accepted on either port. Completions leave in commit order,
 which is the order in which the frames arrived, among placed packets. A
 dropped packet gets none. The ``PLACED`` counter of the device counts at the
 completion handshake. A stalled ``cpl_ready`` holds completions back without
-losing any, and the ingress then holds new frames once ``PACKETS_MAX``
-frames are in flight.
+losing any. The completion port holds two completions ahead of their
+handshakes, and a dropped frame behind them retires once they have entered
+it. The ingress holds new frames once ``PACKETS_MAX`` frames are in flight,
+each placed frame until its completion handshake (Specification, section
+4.3).
 
 The fields of ``cpl_data`` are shown below.
 
@@ -438,7 +443,8 @@ addresses. Address bits 1:0 are ignored. The rules are as follows.
   ``csr_wvalid`` are both high, so the address and the data may arrive in
   either order. AXI4-Lite allows a slave to wait for both, and a master must
   not wait for ``csr_awready`` before it asserts ``csr_wvalid``.
-- When a write and a read are both offered, the write is taken first.
+- The slave chooses the next access one edge ahead of its handshake, and a
+  write offered at that edge goes before a read.
 - The response of a write is given after the write has taken effect, in the
   core domain for a core-domain register.
 - Responses are OKAY (0b00) or SLVERR (0b10). Read data is 0 with SLVERR.
@@ -450,8 +456,9 @@ addresses. Address bits 1:0 are ignored. The rules are as follows.
   write-only register returns 0 with OKAY. An access to an address outside
   the map ends with SLVERR, and such a write changes nothing.
 - Control-domain registers (``ID``, ``STATUS``, ``SCRATCH``) answer at any
-  time, core reset included. A core-domain access waits while ``STATUS``
-  reads 0 (section 9.2).
+  time, core reset included, except after a control reset, while the
+  bridge's core side finishes a pending access (section 9.3). A
+  core-domain access waits while ``STATUS`` reads 0 (section 9.2).
 
 The number of cycles from address to response is not specified, and the
 testbench must not rely on it.
@@ -737,8 +744,9 @@ bridge's core side, so a write among them takes effect, but no response is
 given for it. After the domain leaves reset the slave accepts nothing until
 the bridge's core side is idle, so no stale response is ever given. An access
 offered in the first cycle after ``ctl_rst_n`` rises is held with ready low
-and then completes normally. The AXI4-Lite master is expected to be reset
-with the slave. Every other port, the device settings, the keys, the tables
+and then completes normally. The master may be reset from the fall of
+``ctl_rst_n`` on, and an access whose valid falls before its handshake is
+not carried out. Every other port, the device settings, the keys, the tables
 and the counters are unaffected, and traffic continues.
 
 10 Concurrent requests

@@ -41,7 +41,7 @@ Interface Specification. The main figures of the tile are listed below.
    * - Core clock
      - 1.35 GHz (740.7 ps)
    * - Size
-     - about 125,000 placed cells and 47 memory macros, one flat level
+     - about 85,000 placed cells and 47 memory macros, one flat level
    * - Devices and queues
      - 32 devices, 1,024 queues, 128 table entries a device
    * - Ingress
@@ -52,16 +52,12 @@ Interface Specification. The main figures of the tile are listed below.
      - two, 512 bits, one beat a cycle each
 
 The sizing parameter ``LANES`` of the top ranges from 2 to 4 and is 2 by
-default. It was set to the value whose placed cell count comes nearest the
-planned size. The first estimate of that size, 85,000 placed cells, was low.
-At two lanes, the lowest value of the range, the full function synthesizes
-to about 102,000 cells and places to about 125,000 (run R10), so the planned
-size is corrected to those figures and held within 10% on the placed
-netlist. The function is not cut to meet the estimate, and nothing is added
-to reach it. Minimum-size frames at 400G arrive at 0.44 a cycle, which two
-lanes carry, and more lanes absorb bursts from the switch above line rate.
-The testbench runs at the default. The
-other design parameters are listed below.
+default, the value whose placed cell count comes nearest the planned size.
+The planned size is held within 10% on the placed netlist. The function is
+not cut to meet it, and nothing is added to reach it. Minimum-size frames at
+400G arrive at 0.44 a cycle, which two lanes carry, and more lanes absorb
+bursts from the switch above line rate. The testbench runs at the default.
+The other design parameters are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -425,13 +421,13 @@ below.
        unsplit packet whole behind its virtio-net header.
    * - ``rxe_wr_sched``
      - Puts up to two packer beats a cycle on the free write ports, header
-       beats first to ``wr0_`` and data beats first to ``wr1_``. A beat of
-       the next packet never goes to a port while a beat of the previous
-       packet from the same packer waits on the other port.
+       beats ahead of data beats. Each port keeps each packer's beats in
+       stream order, and the order across the ports is free.
    * - ``rxe_cpl``
      - Retires the records in commit order. Sends one completion a placed
        packet once every write beat of the packet has been accepted, and
-       retires a dropped packet behind the completions of earlier packets.
+       retires a dropped packet once the completions of earlier packets
+       have entered the completion port.
    * - ``rxe_csr``
      - AXI4-Lite slave on ``ctl_clk``, the counters, and the synchronous
        bridge that turns register, key, table and queue-command writes into
@@ -522,7 +518,8 @@ decision looks at the following:
 - what the next beat is, from the frame position at the port and, when the
   beat is already waiting there, its length and ``tlast``.
 
-Beats that cannot complete a window are never held for a lane or a bubble.
+Beats that cannot complete a window are held only while a window ahead of
+them waits its extra cycle in the skid buffer.
 When the next beat starts a frame that the port has not yet shown, it is
 taken to be a window-completing beat, and to be a frame of more than 64
 bytes whose ``tlast`` comes in beat 0. Such a frame's window is dispatched
@@ -618,8 +615,9 @@ packet's real beat count (all of W(L) for a drop), and every accepted write
 beat takes one off. A frame's first beat is accepted only while the count is
 at most ``ADMIT_BEATS`` and fewer than ``PACKETS_MAX`` frames are in flight.
 A frame is in flight from its first beat until its completion handshake, or,
-when dropped, until its record retires in commit order behind the
-completions of earlier packets. At line rate the
+when dropped, until its record retires, once the completion of every earlier
+placed packet has entered the completion port, which holds two completions
+ahead of their handshakes. At line rate the
 write demand stays below the ports' capacity, so the count never rises above
 what the pipeline itself holds. ``ADMIT_BEATS`` is set just above that level,
 so admission control acts only on bursts above line rate.
@@ -641,10 +639,11 @@ through the states of a 7-bit shift register. Its write ready is a register
 that counts the writes but not the reads of the cycle, so it can report the
 FIFO full while up to two beats are still free.
 
-The completion unit retires records in commit order. A placed packet retires
-with its completion, once no register below the read stream holds one of its
-beats. A dropped packet retires when its record reaches the head, behind the
-completions of earlier packets.
+The completion unit retires records in commit order. A placed packet's
+record retires once no register below the read stream holds one of its
+beats and its completion enters the completion port, whose output and skid
+registers hold two completions ahead of their handshakes. A dropped
+packet's record retires as soon as it reaches the head.
 
 The read stream takes one item a cycle, a frame beat or the empty item of a
 zero-length frame, and the packers turn it into header and data beats. An
@@ -802,8 +801,8 @@ beat k / 64. The ingress applies the following rules.
 A frame has a framing error, counted once for its device, when the number of
 bytes with ``tkeep`` set differs from L, when a beat before the last has a
 ``tkeep`` bit clear, or when the last beat's ``tkeep`` is not a contiguous run
-from bit 0. A frame with L = 0 and one beat with ``tkeep`` all clear has no
-framing error. A frame with a framing error is still placed, with the
+from bit 0 (an all-clear last beat is a run of length zero). A frame with
+L = 0 and one beat with ``tkeep`` all clear has no framing error. A frame with a framing error is still placed, with the
 zero-filled bytes, and its completion carries L.
 
 The header window is frame bytes 0 to 127, with bytes at L and above reading
@@ -861,9 +860,9 @@ of [RFC6275]_, sections 6.3 and 6.4, within the limits below.
 - Only the first destination options header is searched for a home address
   option (type 0xC9, length 16), whose 16 data bytes give the source
   address. The option counts only among the first four options of the
-  header. Options are walked in order, Pad1 (type 0) is one byte, any other
-  option is type, length and data, and an option that runs past its header
-  ends the walk.
+  header, and the first such option gives the address. Options are walked
+  in order, Pad1 (type 0) is one byte, any other option is type, length and
+  data, and an option that runs past its header ends the walk.
 
 5.3 Hash type and Toeplitz hash
 -------------------------------
@@ -1237,7 +1236,8 @@ buffers from slot 0 with lap 1.
 
 While a command is outstanding the engine must keep accepting completions,
 because the response waits for them, and must send no refill for the
-command's queue.
+command's queue. A command whose response is lost to a control reset has
+finished once the slave accepts its next access.
 
 After a core reset every queue state word and every slot is zero, so every
 queue is disabled, and each queue must be enabled by a queue command before
@@ -1988,9 +1988,10 @@ defined below.
      - ingress beats accepted in 100 cycles
      - 100
    * - ``start_rate_pct``
-     - back-to-back minimum-size frames of every kind (UDP and TCP, IPv4 and
+     - back-to-back minimum-size frames (64 bytes, or the length of the
+       headers when that is longer) of every kind (UDP and TCP, IPv4 and
        IPv6, with and without VLAN), then the same frames unsplit, then TCP
-       frames alone
+       frames of every kind alone, each stream over queues of all four banks
      - 100 x max(N x 4 / ``LANES``, W / 2) / C, for N packets with W write
        beats in C cycles, the lowest of the three windows
      - 100
@@ -2042,6 +2043,19 @@ The testbench runs are listed below.
      - control reset in mid-traffic and an access in the first cycle after it
    * - ``+test=csr``
      - every kind of register, byte strobes and addresses outside the map
+   * - ``+test=ctl_withdraw``
+     - a register write, a ``QUEUE_CMD`` write, a ``SCRATCH`` access and a
+       read, each withdrawn by the reset master before its handshake at four
+       phases of the ``ctl_rst_n`` fall, none taking effect or answered
+   * - ``+test=split_rate``
+     - 1,000 back-to-back 256-byte split frames of every kind over 256
+       queues, 100 beats accepted in every window of 100 cycles
+   * - ``+test=pause_last``
+     - a 187-byte frame taking the last place in flight, its last beat
+       offered after a pause and accepted in the first cycle it is offered
+
+The last three runs pass on C0 and fail on the RTL of A0, B0 and B1, whose
+errata are given in the Zavijava-RXE Integration Notes, section 12.
 
 Sign-off uses the installed sign-off command with the locked limits of the
 tile. The B0 ECO is a script on the routed A0 database with its own
