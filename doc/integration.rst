@@ -889,48 +889,48 @@ control holds only first beats, so 256-byte split frames are accepted at
 one beat a cycle. Its netlist, clock tree and placement are its
 own, so its timing models, parasitics and power differ from B1's and are
 taken from its own views. Its figures are shown below, from its flow
-with the closing ECO (run R13) and its own checks, and from its whole
-sign-off (run rxe_c0 at commit 787cf9d, SIGNOFF PASS).
+with the closing ECO (run R14) and its own checks, and from its whole
+sign-off (run rxe_c0 at commit adad90e, SIGNOFF PASS).
 
 .. list-table::
    :header-rows: 1
    :widths: 44 26 30
 
    * - Figure
-     - C0 of R13
+     - C0 of R14
      - Bound
    * - Setup, slow corner (ps, ECO report)
-     - +5.2
+     - +0.9
      - 0 or more
    * - Hold, fast corner, 10 ps uncertainty (ps, ECO report)
      - +2.3
      - 0 or more
    * - Setup and hold at sign-off, worst of both modes (ps, rxe_c0)
-     - +14.0, +1.8
+     - +4.7, +2.6
      - 0 or more
    * - Worst data-pin transition (ps, rxe_c0)
-     - 107.2
+     - 111.6
      - 120
    * - Static drop, VDD and VSS (rxe_c0)
-     - 0.97%, 1.35%
+     - 1.12%, 1.19%
      - 3%
    * - Power, workload run at TT (mW, rxe_c0)
-     - 163.3
+     - 163.2
      - a figure
    * - clk insertion and skew, slow (ps)
-     - 319.0, 49.0
+     - 332.7, 54.3
      - 380, 60
    * - ctl_clk insertion, slow (ps)
-     - 447.3
+     - 450.6
      - 450 within 30
    * - Utilization
-     - 63.94%
+     - 64.38%
      - 62% within one point, missed
    * - Hold buffers, share of cell area
-     - 7,403, 2.43%
+     - 8,839, 2.86%
      - under 7%
    * - SLVT share
-     - 15.61%
+     - 11.49%
      - at most 28%
    * - Pin table
      - equal to A0's
@@ -951,7 +951,7 @@ The following items are open at R12 and its steppings.
   beats that cannot start a frame (section 12). C0 has none of the three.
 - Every stepping places about 122,000 to 124,000 cells at ``LANES`` = 2,
   over the planned size of about 85,000 placed cells within 10%.
-- C0 routes at 63.94% utilization, over the 63% that the outline allows
+- C0 routes at 64.38% utilization, over the 63% that the outline allows
   for the plan's 62% within one point. B0 stands at 63.21%.
 - ``LANES`` = 3 and 4 meet neither the start rate nor the header limit
   (section 7), and only ``LANES`` = 2 has been built and checked.

@@ -16,7 +16,7 @@ Overflow is that of global routing, which detailed routing then cleared.
 A record of each run that decided something follows the table. The file
 ``signoff.csv`` beside it is written by the sign-off command's ``--record``
 option, from the whole sign-off runs of R12 (A0), of its B0 and B1 steppings and of
-R13 (C0).
+R13 and R14 (C0).
 
 .. list-table::
    :header-rows: 1
@@ -251,6 +251,16 @@ R13 (C0).
      - 0
      - as R12, R13 and R12 B0
      - r13_release_2_0.rst
+   * - R14
+     - C0's flow as R13 on the RTL with the port mends of the slave and the ingress (commit 50667af)
+     - routed, GDS, whole sign-off (SIGNOFF PASS, rxe_c0)
+     - +12.6 (flow), +0.9 (ECO report), +4.7 (sign-off)
+     - 0
+     - +2.3 (10 ps uncertainty, ECO report), +2.6 (sign-off)
+     - 439
+     - 0
+     - 104,923 / 123,845, 142,666 routed
+     - r14_c0_ports.rst
 
 R8: scan chains and the scan-enable tree
 ========================================

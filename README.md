@@ -22,27 +22,38 @@ and the bump pads of both rails.
 
 ## Status
 
-A0, B0 and B1 each gave SIGNOFF PASS, but none of them is signed off clean
-against the specification: the seeded refill run, one of the project's own
-checks, finds a header write starting in cycle 19 after its window, one
-cycle past the 18-cycle limit, at 1 of 80 seeds on A0 (and B0, which has
-A0's function) and 5 of 80 on B1. The miss stands in
-[signoff/pending](signoff/pending) as `header_limit_seeds` and is an
-erratum of those steppings in
-[doc/integration.rst](doc/integration.rst), section 12. Its fix needs a
-512-bit register that no ECO may add and goes into the C0 stepping, which
-is built again from synthesis on A0's floorplan.
+No stepping is signed off clean against the specification. Every stepping
+places about 122,000 to 124,000 cells at `LANES` = 2, the lowest value of
+the range, against the planned size of about 85,000 placed cells within
+10% (A0 122,015, C0 123,845). The size is missed and stands in
+[signoff/pending](signoff/pending) as `placed_cells` and
+`c0_placed_cells`; the function is not cut to meet it.
 
-The C0 stepping is **built, closed and signed off**: its whole sign-off
-gave SIGNOFF PASS for `rxe_c0` (29 checks passed, 110 min, at commit
-787cf9d; see the C0 table below), with its utilization open. C0 is A0's RTL with B1's bubble rules and a
-register of its own for the held flush beat (`c0/c0_rtl.patch`), laid out
-by its own flow settings (`c0/config.mk`) on A0's outline, memories, bump
-pads and pins, and closed by B0's hold and transition ECO as the flow's
-last stage (run R13, record [runs/r13_c0.rst](runs/r13_c0.rst)). It meets
-the header limit in the directed run `+test=held_flush`, which gives 19
-cycles on A0's and B1's RTL, and in 400 of 400 seeds of `+test=refill`. Its
-routed utilization of 63.94% misses the 61 to 63% window and is open as
+A0, B0 and B1 each gave SIGNOFF PASS, and each carries three errata of
+[doc/integration.rst](doc/integration.rst), section 12, which the sign-off
+does not judge. A header write can start in cycle 19 after its window, one
+cycle past the 18-cycle limit, at 1 of 80 seeds of the refill run on A0
+(and B0, which has A0's function) and 5 of 80 on B1 (`header_limit_seeds`
+in pending). An AXI4-Lite access that a master reset with `ctl_rst_n`
+withdraws before its handshake is still carried out. Admission control
+holds beats that cannot start a frame, so back-to-back 256-byte split
+frames reach only 93 beats in the worst window of 100 cycles. The fixes go
+into the C0 stepping, which is built again from synthesis on A0's
+floorplan.
+
+The C0 stepping is the stepping for new parts. It is A0's RTL with B1's
+bubble rules, a register of its own for the held flush beat, and the two
+port mends: the slave drops an access whose valids fall before its ready
+edge, and the ingress forms its admission hold and skid room for each
+value of `rx_tvalid` and `rx_tlast` (`c0/c0_rtl.patch`). It is laid out by
+its own flow settings (`c0/config.mk`) on A0's outline, memories, bump pads
+and pins, and closed by B0's hold and transition ECO as the flow's last
+stage (run R14, record [runs/r14_c0_ports.rst](runs/r14_c0_ports.rst)).
+C0 is **signed off**: its whole sign-off gave SIGNOFF PASS for `rxe_c0` (29 checks passed, the lock check included, 95 min, at commit adad90e; see the C0 table below), with its utilization and size open. It meets the header limit in `+test=held_flush` (19 cycles on
+A0's and B1's RTL) and in 400 of 400 seeds of `+test=refill`, and the
+three port runs `+test=ctl_withdraw`, `+test=split_rate` and
+`+test=pause_last`, which fail on A0's and B1's RTL. Its routed
+utilization of 64.38% misses the 61 to 63% window and is open as
 `c0_routed_utilization`.
 
 **Release 2.0** is commit fe06046: A0, B0 and B1 as in release 1.1, and
@@ -54,15 +65,23 @@ of its steps passed, in 5 h 21 min (19,258 s). Every routed DEF equals
 the project checkout's build of the same scripts, and the rows that
 `--record` wrote equal [runs/signoff.csv](runs/signoff.csv). B1's whole
 sign-off is not part of it (`make signoff_b1`, last run for release 1.1).
-The run is recorded in [runs/r13_release_2_0.rst](runs/r13_release_2_0.rst);
-later commits change documentation only.
+The run is recorded in [runs/r13_release_2_0.rst](runs/r13_release_2_0.rst).
+Release 2.0's C0 is R13, without the port mends, and was signed off under
+the earlier locked size ceiling of 170,000 cells. The mended C0 (R14) and
+the locked planned size of 85,000 cells are not yet in a release: `make
+signoff` has not been run on them from a fresh clone.
 
 The A0 stepping is **signed off**. `make signoff`, run in a fresh clone of
 commit 42c508f with an empty HOME, rebuilt every stage from synthesis
 (run R12) and the whole sign-off command gave SIGNOFF PASS for `rxe` (run
 r12_a0, 28 checks passed, lock, frozen, antenna, levels, faults and record
 not applicable). The lock has no copy in a clone, so that check was run
-apart in this checkout and passed. The B0 stepping is **signed off** too: `make eco` on R12 and the whole sign-off of B0 gave SIGNOFF PASS for `rxe_b0` (run r12_b0, 28 checks passed). Its first sign-off inside `make signoff` failed on stale feed points and an unmatched frozen exception, both in its configuration, and passed once they were corrected (commit 3accc18). Release 1.0 is both steppings at these commits. The run and its figures are
+apart in this checkout and passed. With the locked planned size of 85,000
+cells (commit a6975fb) A0's whole sign-off was run again on R12 rebuilt in
+this checkout and gave SIGNOFF PASS for `rxe` (29 checks passed, the lock
+check included, 5,892 s) with the same figures and an equal `--record` row;
+its size check allows 127,500 synthesized cells against A0's 103,265. B0's
+and B1's whole sign-offs were not run again under the new limit. The B0 stepping is **signed off** too: `make eco` on R12 and the whole sign-off of B0 gave SIGNOFF PASS for `rxe_b0` (run r12_b0, 28 checks passed). Its first sign-off inside `make signoff` failed on stale feed points and an unmatched frozen exception, both in its configuration, and passed once they were corrected (commit 3accc18). Release 1.0 is both steppings at these commits. The run and its figures are
 recorded in [runs/r12_signoff.rst](runs/r12_signoff.rst), and the rows of
 both sign-offs, written by `--record`, are in [runs/signoff.csv](runs/signoff.csv).
 
@@ -76,13 +95,14 @@ the rest come from the flow's reports and the project's own scripts.
 
 | Target | Specification | A0, R12 | B0, `make eco` on R12 | State |
 |---|---|---|---|---|
-| Placed cells | about 125,000 within 10% | 122,015 placed, 103,265 synthesized, 129,536 routed | 4,264 cells added (3.29%) | met |
+| Placed cells | about 85,000 within 10% | 122,015 placed (43.5% over), 103,265 synthesized, 129,536 routed | 4,264 cells added (3.29%) | missed, listed |
 | Setup, slow corner | 740.7 ps with 22 ps uncertainty and 5% OCV | +23.7 ps (r12_a0; flow +22.0) | +23.6 ps (r12_b0; ECO report +12.2) | met |
 | Hold, fast corner | 5 ps uncertainty (A0), 10 ps (B0) | +4.4 ps in both modes (r12_a0; flow +4.4) | +8.3 ps in both modes at 10 ps (r12_b0; ECO report +9.0) | met |
 | Data-net transition | 160 ps (A0), 120 ps (B0) | worst 137.2 ps, electrical 13 of 13 (r12_a0) | worst 107.4 ps, no pin over 120 ps (r12_b0) | met |
 | Static IR drop | at most 3% a rail | VDD 0.98%, VSS 1.16% (r12_a0) | VDD 0.88%, VSS 1.16% (r12_b0) | met |
 | Layout rules | the sign-off's deck | drc 3 of 3 (r12_a0) | drc 3 of 3 (r12_b0) | met |
-| Router DRC, antennas | none | 0 markers, 0 violations | 0 markers (ECO report) | met |
+| Router DRC | none | 0 markers | 0 markers (ECO report) | met |
+| Antennas | none | not checked: the kit's technology LEF has no antenna rules, so the router's antenna check cannot find a violation and the tile is unchecked for the chip-level antenna run | same | not checked |
 | Utilization, aspect | 62% within 1 point, 1.2 | 62.80%, 1.203 | 63.21% with the ECO's cells (`scripts/area_kinds.py`, measured for C0's record), same outline | A0 met, B0 missed |
 | clk insertion and skew | at most 380 ps, at most 60 ps at each corner | 323.8 ps, 49.1 ps slow; 208.0 ps, 37.7 ps fast | tree frozen | met |
 | ctl_clk insertion | 450 ps within 30 | 447.0 ps slow, 261.5 ps fast | tree frozen | met |
@@ -91,11 +111,12 @@ the rest come from the flow's reports and the project's own scripts.
 | ECO budgets | under 4% added, under 3% moved or resized, no flop | | 3.29% added, 1 resized (0.00%), no flop, memories unmoved | met |
 | Scan chains | 16 within 5% | 16 chains of 1,794 flops, two lockup latches; shift run passes | frozen | met |
 | Header window to header write | at most 18 cycles | 19 in seeded `+test=refill` runs at 1 of 80 seeds (`make seeds_refill`), and in the directed run `+test=held_flush` (`make held_flush_bad`); 18 at most in every run of the sign-off's bench | same function as A0, 1 of 80 | missed; B1 5 of 80 |
-| beat_rate_pct, start_rate_pct | 100, 100 | 100.0, 100.0 (workload run of r12_a0) | 100.0, 100.0 | met |
+| AXI4-Lite transfer | only at an edge with valid and ready high | an access withdrawn by a master reset with `ctl_rst_n` is carried out (`+test=ctl_withdraw`, `make ctl_withdraw_bad`) | same function as A0 | missed (erratum) |
+| beat_rate_pct, start_rate_pct | 100, 100 | 100.0, 100.0 (workload run of r12_a0); 256-byte split frames 93 beats in the worst 100 cycles (`+test=split_rate`, `make split_rate_bad`) | same function as A0 | missed for 256-byte split frames (erratum) |
 | Bench, mutants, coverage | the sign-off bars | 16 of 16 bench items; mutants 29 of 30, control 18 of 20; coverage 100% of lines and branches (r12_a0) | same | met |
 | Equivalence | proved | routed netlist against the RTL (r12_a0, and `make equiv`); planted fault found by a counterexample (`make equiv_bad`) | B0 against A0 proved; planted fault found | met |
 | Power | about 115 mW estimated | 160.3 mW, 90.1 mW of it memories (r12_a0) | 160.7 mW (r12_b0) | figure |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS (r12_a0, by `make signoff`) | SIGNOFF PASS (r12_b0) | met |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS (r12_a0, by `make signoff`; again at commit a6975fb with the planned size locked, 29 passed) | SIGNOFF PASS (r12_b0; release 2.0, under the earlier size ceiling) | met |
 
 **Release 1.0**: A0 is R12 of commit 42c508f, B0 is `make eco` of commit 17b2d46 on it with the sign-off configuration of commit 3accc18; both are signed off as above.
 
@@ -135,33 +156,45 @@ release check of commit e9465e7 and in the first B1 sign-off.
 | Release check | `make signoff` from a fresh clone, A0, B0 and B1, well inside six hours | SIGNOFF PASS for all three and 27 of 27 steps in 4 h 56 min at commit e9465e7 (sign-offs 5,221 s, 5,244 s and 6,395 s, one after another because one peaks at 36 GB of the machine's 47 GB) | met, with 64 min to spare |
 | Release 2.0 check | `make signoff` from a fresh clone, A0, B0 and C0 signed off, within six hours | SIGNOFF PASS for `rxe`, `rxe_c0` and `rxe_b0` and 33 of 33 steps in 5 h 21 min at commit fe06046 (sign-offs 5,945 s, 6,504 s and 5,919 s, one after another) | met |
 
-The C0 figures below come from run R13 at commit 787cf9d and its own
-checks; sign-off figures name their run.
+The C0 figures below come from run R14 (C0's flow at commit 50667af) and
+its own checks; sign-off figures name their run.
 
-| C0 figure | Specification or bound | C0 (`make c0_route`, R13) | State |
+| C0 figure | Specification or bound | C0 (`make c0_route`, R14) | State |
 |---|---|---|---|
 | Header window to header write | at most 18 cycles at `LANES` = 2 | 18 in `+test=held_flush` (A0 and B1 19), 18 in `+test=held_flush_one`, 0 late of 400 refill seeds (`make held_flush held_flush_bad seeds_refill_c0`) | met |
-| B1's bench and directed runs | pass unchanged | 17 of 17 runs (`make bench_c0`), directed commit and refill runs, `+test=drop_stall` | met |
-| Mutants, coverage | the sign-off bars | survivors `rxe_commit.sv` 919 and 939, `rxe_qsel.sv` 277 and 202, as B1; the new staging survivor killed by `+test=drop_stall`; lines 99.6%, branches 99.5% by the tile bench alone (function runs on C0's copy) | met |
+| AXI4-Lite transfer | only at an edge with valid and ready high | no withdrawn access carried out or answered at four phases of the `ctl_rst_n` fall; A0's and B1's RTL 16 errors (`make ctl_withdraw ctl_withdraw_bad`) | met |
+| Beat rate, 256-byte split frames | 100 beats in every 100 cycles | 100 in every window of 1,000 frames, A0's and B1's RTL 93; last beat after a pause taken when offered, A0's and B1's RTL 4 late (`make split_rate split_rate_bad pause_last pause_last_bad`) | met |
+| B1's bench and directed runs | pass unchanged | 20 of 20 runs (`make bench_c0`), directed commit and refill runs, `+test=drop_stall` | met |
+| Mutants, coverage | the sign-off bars | survivors `rxe_commit.sv` 919 and `rxe_qsel.sv` 277, as B1; all 96.7%, control 90.0% by the tile bench alone; lines 99.7%, branches 99.6% by the tile bench alone (function runs on C0's copy) | met |
 | Three and four lanes | listed miss | late headers in 5 of 12 runs, worst 20 and 23 cycles, `start_rate_pct` 69.0 and 54.2 (`make lanes_c0`) | missed, as B1 |
+| Placed cells | about 85,000 within 10% | 123,845 placed (45.7% over), 104,923 synthesized | missed, listed |
 | Floorplan against A0 | outline, pins, memories, pads | 47 of 47 memories, 98 of 98 pads, 2,187 pins equal (`make check_routed_c0`, `make handoff_c0`) | met |
-| Setup, hold, transition | 22 ps and 5% OCV; 10 ps hold; 120 ps data, 80 ps clock | +14.0 ps slow, +1.8 ps fast in both modes, worst data pin 107.2 ps (rxe_c0); flow: +5.2 ps, +2.3 ps, no pin over (closing ECO's extraction) | met |
-| IR drop, power | at most 3% a rail; about 115 mW estimated | VDD 0.97%, VSS 1.35%; 163.3 mW (rxe_c0) | met; power a figure |
-| Clock | clk 380 ps, skew 60 ps; ctl_clk 450 within 30 | 319.0 ps, 49.0 ps slow, 37.2 ps fast; 447.3 ps | met |
-| Utilization | 62% within 1 point | 63.94% | missed, listed |
-| Hold buffers, SLVT | under 7%, at most 28% | 2.43%, 15.61% | met |
+| Setup, hold, transition | 22 ps and 5% OCV; 10 ps hold; 120 ps data, 80 ps clock | +4.7 ps slow, +2.6 ps fast in both modes, worst data pin 111.6 ps (rxe_c0 at adad90e); flow: +0.9 ps, +2.3 ps, no pin over (closing ECO's extraction) | met |
+| IR drop, power | at most 3% a rail; about 115 mW estimated | VDD 1.12%, VSS 1.19%; 163.2 mW (rxe_c0 at adad90e) | met; power a figure |
+| Clock | clk 380 ps, skew 60 ps; ctl_clk 450 within 30 | 332.7 ps, 54.3 ps slow, 36.3 ps fast; 450.6 ps | met |
+| Utilization | 62% within 1 point | 64.38% | missed, listed |
+| Hold buffers, SLVT | under 7%, at most 28% | 2.86%, 11.49% | met |
 | Equivalence | routed netlist equals C0's RTL | proved (`make equiv_c0`) | met |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 6,600 s (rxe_c0 at commit 787cf9d, `--record` row in `runs/signoff.csv`), and again in release 2.0's check of commit fe06046 (6,504 s, same figures) | met |
-| Coverage with extra benches | the sign-off bars | lines 100% of 2,101, branches 100% of 778 (rxe_c0, with the directed runs as extra benches) | met |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 5,714 s (rxe_c0 at commit adad90e, new `--record` row in `runs/signoff.csv`); mutants 29 of 30, control 19 of 20 with one proved equivalent; lines 100% of 2,107 and branches 100% of 783 with the directed runs as extra benches | met |
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure
-and cause. There are two rows, which no sign-off check judges: the placed
-setup estimate of R12 (-12.4 ps on one input path, closed after the clock
-tree) and the header-limit miss of A0, B0 and B1 (`header_limit_seeds`,
-1 of 80 seeds on A0 and 5 of 80 on B1, held to the seeded run's figures by
-`make check_pending_seeds`). The locked `cells` setting is a size ceiling at twice the first
-estimate, so the project's targets script, not the sign-off's size check,
-holds the tile to its planned size of about 125,000 placed cells within 10%.
+and cause. There are five rows, which no sign-off check judges:
+
+- `placed_setup_slack`, the placed setup estimate of R12, -12.4 ps on one
+  input path, closed after the clock tree (`make check_pending` fails below
+  that figure or on more failing ends),
+- `placed_cells` and `c0_placed_cells`, the placed size of A0 (122,015) and
+  C0 (123,845) against about 85,000 within 10% (`make check_targets` and
+  `make check_routed_c0` fail on a larger count),
+- `header_limit_seeds`, the header-limit miss of A0, B0 and B1, 1 of 80
+  seeds on A0 and 5 of 80 on B1 (`make check_pending_seeds`),
+- `c0_routed_utilization`, C0's routed utilization of 64.38%, which the
+  floorplan check passes while the row is listed but does not hold to its
+  figure.
+
+The locked `cells` setting is the planned size of 85,000 cells, and the
+sign-off's size check allows 1.5 times it synthesized (127,500), which every
+stepping meets; the placed count is held by the project's targets script.
 Flat timing across levels does not apply, because the tile is one level.
 
 Known weaknesses, not in pending because no check of the sign-off or of the
@@ -184,6 +217,15 @@ project measures them:
   bench holds twelve runs at most. They count for coverage, and the
   one-bank runs for mutants too. CI runs them by `make bench_b1`,
   `make commit_guard` and `make refill_wait`.
+- The port runs have limits. `+test=ctl_withdraw` moves the fall of
+  `ctl_rst_n` to four phases within a cycle, but in simulation the reset
+  synchronizer always takes the same number of cycles, so entry after three
+  and after four cycles is not both covered. A withdrawn read of `DEV_CFG`
+  has no visible effect even on A0's RTL, so that case cannot fail.
+  `+test=ctl_reset` on C0's testbench also withdraws two accesses, and no
+  target shows it failing on A0's RTL. `+test=pause_last` judges only beats
+  offered at least three cycles after their window beat, because a beat can
+  still be held while a window waits in the skid buffer.
 - At `LANES` = 3 and 4 the back end, sized for two lanes, takes about 0.54
   starts a cycle: `start_rate_pct` reads 70.7 and 53.5, and headers reach
   20 and 23 cycles (`make lanes`, record
@@ -244,8 +286,8 @@ routed checks and the equivalence of the routed netlist with the RTL.
 A third lane runs B1's benches on the patched copy, their failure on A0's
 RTL, the three- and four-lane bank runs, the directed commit run with its
 planted overflow, the planted cases of the B1 ECO checks, and B1's function
-sign-off. Two more lanes run C0: its benches, directed runs and function
-sign-off, and its flow through the closing ECO with the early check, the
+sign-off. Two more lanes run C0: its benches, directed runs and port runs
+(each port run also failing on A0's and B1's RTL), its function sign-off, and its flow through the closing ECO with the early check, the
 proof of its routed netlist and its own checks against A0's floorplan.
 With two flows side by side CI takes longer than the 30 minutes aimed at:
 the CI run of commit fe06046 took 1,878 s (31 min).
@@ -275,6 +317,7 @@ whole sign-off is `make signoff_b1`, last run for release 1.1.
 | `make seeds_refill check_pending_seeds` | `+test=refill` over 80 seeds on A0 and B1 (a listed miss), and its figures against the open item |
 | `make c0_src c0_route` | C0's RTL and testbench copy, and its flow from synthesis through the closing ECO into `build/rxe/c0/eco` |
 | `make bench_c0 held_flush held_flush_bad drop_stall drop_stall_bad` | B1's bench list and the directed runs on C0's copy; the held flush run failing on A0's and B1's RTL, and the drop run failing on a planted copy |
+| `make ctl_withdraw split_rate pause_last` and each with `_bad` | the port runs on C0's copy, and the same runs with C0's testbench on A0's and B1's RTL, which must fail on the withdrawn access, the beat rate and the late last beat alone |
 | `make seeds_refill_c0 lanes_c0` | 400 refill seeds on C0, and every run at three and four lanes (outside CI) |
 | `make equiv_c0 check_routed_c0 check_placed_c0 scan_shift_c0 early_c0` | C0 against its RTL, its own checks with A0's DEF as the floorplan reference, scan shift, and the sign-off's early check |
 | `make check_floorplan_reference floorplan_reference_bad` | a DEF's memories and bump pads against a reference DEF, and a planted copy with moved, swapped and flipped macros and a moved pad |
