@@ -8,8 +8,10 @@ import glob
 import os
 import re
 import sys
+from decimal import Decimal
 
 from bump_sources import read_pads
+from check_targets import judge, read_pending
 
 # ==================================================================
 # Targets
@@ -59,16 +61,6 @@ class Report:
         print(f"{status}  {name:<22} {detail}")
         if not ok:
             self.failures += 1
-
-
-def read_pending(path):
-    keys = set()
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if words and not words[0].startswith("#"):
-                keys.add(words[0])
-    return keys
 
 
 # ==================================================================
@@ -280,13 +272,20 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--routed", action="store_true")
-    parser.add_argument("--pending", help="open-items list, whose routed_utilization row allows a routed miss")
+    parser.add_argument("--pending", help="open-items list, whose routed_utilization row holds a routed miss to its figure")
     parser.add_argument("--reference", help="DEF whose macros and bump pads must be matched exactly")
     parser.add_argument("--key-prefix", default="",
                         help="prefix of the open-item key of a stepping other than the flow's own, such as c0_")
     args = parser.parse_args()
 
     report = Report()
+    rows = {}
+    if args.pending is not None:
+        try:
+            rows = read_pending(args.pending)
+        except OSError as error:
+            report.check("pending", False, f"{args.pending} cannot be read ({error.strerror})")
+            return 1
     if not os.path.exists(args.def_file):
         report.check("input", False, f"{args.def_file} does not exist")
         return 1
@@ -397,17 +396,21 @@ def main():
         utilization = 100.0 * (cell_area + macro_area) / (core_w * core_h)
         report.check("cell_views", unknown == 0, f"{unknown} cells without a LEF size")
         if args.routed:
+            # Open rows give the routed figure to two decimals
+            printed = f"{utilization:.2f}"
             ok = ROUTED_UTIL[0] <= utilization <= ROUTED_UTIL[1]
             target = f"{ROUTED_UTIL[0]} to {ROUTED_UTIL[1]}%"
-            listed = args.pending is not None and args.key_prefix + "routed_utilization" in read_pending(args.pending)
-            if listed:
-                target += ", met, so its open item must be removed" if ok else ", missed, listed as open"
-                ok = not ok
+            row = rows.get(args.key_prefix + "routed_utilization")
+            if row is not None:
+                status, note = judge(utilization, Decimal(printed), *ROUTED_UTIL, row, "%")
+                ok = status == "PASS"
+                target += f", {note}"
         else:
+            printed = f"{utilization:.1f}"
             ok = utilization <= UTILIZATION_MAX
             target = f"at most {UTILIZATION_MAX}% before routing"
         report.check("utilization", ok,
-                     f"{utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2), {target}")
+                     f"{printed}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2), {target}")
     else:
         report.check("utilization", False, "no LEF given, so cell areas are unknown")
 

@@ -8,6 +8,7 @@ import json
 import math
 import re
 import sys
+from decimal import Decimal
 
 # ==================================================================
 # Targets
@@ -38,9 +39,16 @@ TARGETS = [
 # LANES = 2, held within 10%
 PLACED_CELLS = ("placed_cells", 76500, 93500)
 
-# The text of an open size row begins with the placed count it allows,
-# such as "122,015 placed cells (R12) ...", and a larger count fails
-CELLS_ROW = re.compile(r"(\d{1,3}(?:,\d{3})+|\d+) (?:placed )?cells\b")
+# The text of an open row begins with the figure it allows, in the
+# target's unit as printed here, such as "64.38% (R14) ...", "75.0 ps ..."
+# or "122,015 placed cells (R12) ...". A figure further outside the limit
+# than the listed one fails.
+ROW_FIGURES = {
+    "%":     (re.compile(r"(\d+(?:\.\d+)?)%"),                             "<figure>%"),
+    "":      (re.compile(r"(\d+(?:\.\d+)?)(?![\w.%])"),                   "<figure>"),
+    "ps":    (re.compile(r"(\d+(?:\.\d+)?) ps\b"),                         "<figure> ps"),
+    "cells": (re.compile(r"(\d{1,3}(?:,\d{3})+|\d+) (?:placed )?cells\b"), "<count> placed cells"),
+}
 
 
 # ==================================================================
@@ -110,6 +118,31 @@ def limit_text(lowest, highest, unit):
     return with_unit(f"{lowest:g} to {highest:g}", unit)
 
 
+# A miss is compared with its listed figure at the printed precision, so
+# a measured 64.381% stays within a listed 64.38%
+def judge(value, shown, lowest, highest, row, unit):
+    met = value <= highest and (lowest is None or value >= lowest)
+    if row is None:
+        return ("PASS", "met") if met else ("FAIL", "missed and not listed as open")
+    if met:
+        return "FAIL", "met, so its open item must be removed"
+
+    pattern, form = ROW_FIGURES[unit]
+    match = pattern.match(row)
+    if not match:
+        return "FAIL", f"open item unparsed, its text must begin '{form}'"
+    allowed = Decimal(match.group(1).replace(",", ""))
+    listed = match.group(1) if unit == "cells" else with_unit(match.group(1), unit)
+
+    if value > highest:
+        beyond, side = shown > allowed, "over"
+    else:
+        beyond, side = shown < allowed, "below"
+    if beyond:
+        return "FAIL", f"missed, {side} the listed {listed}"
+    return "PASS", f"missed, within the listed {listed}"
+
+
 # ==================================================================
 # Check
 # ==================================================================
@@ -157,18 +190,11 @@ def main():
             print(f"FAIL  {key:<24} {error} in {args.summary}")
             failures += 1
             continue
-        met = value <= highest and (lowest is None or value >= lowest)
-        listed = key in pending
-        if not met and not listed:
-            status, note = "FAIL", "missed and not listed as open"
-        elif met and listed:
-            status, note = "FAIL", "met, so its open item must be removed"
-        else:
-            status, note = "PASS", "missed, listed as open" if listed else "met"
-        failures += status == "FAIL"
         digits = 3 if figure == "aspect" else 2 if unit == "%" else 1
-        shown = with_unit(f"{value:.{digits}f}", unit)
-        print(f"{status}  {key:<24} {shown}, limit {limit_text(lowest, highest, unit)} ({note})")
+        printed = f"{value:.{digits}f}"
+        status, note = judge(value, Decimal(printed), lowest, highest, pending.get(key), unit)
+        failures += status == "FAIL"
+        print(f"{status}  {key:<24} {with_unit(printed, unit)}, limit {limit_text(lowest, highest, unit)} ({note})")
 
     key, lowest, highest = PLACED_CELLS
     try:
@@ -180,21 +206,7 @@ def main():
         print(f"FAIL  {key:<24} {error} in {args.units}")
         failures += 1
     else:
-        met = lowest <= cells <= highest
-        listed = key in pending
-        allowed = CELLS_ROW.match(pending[key]) if listed else None
-        if not met and not listed:
-            status, note = "FAIL", "missed and not listed as open"
-        elif met and listed:
-            status, note = "FAIL", "met, so its open item must be removed"
-        elif not listed:
-            status, note = "PASS", "met"
-        elif not allowed:
-            status, note = "FAIL", "open item unparsed, its text must begin '<count> placed cells'"
-        elif cells > int(allowed.group(1).replace(",", "")):
-            status, note = "FAIL", f"missed, over the listed {allowed.group(1)}"
-        else:
-            status, note = "PASS", f"missed, within the listed {allowed.group(1)}"
+        status, note = judge(cells, Decimal(cells), lowest, highest, pending.get(key), "cells")
         failures += status == "FAIL"
         print(f"{status}  {key:<24} {cells:,}, limit {lowest:,} to {highest:,} ({note})")
 

@@ -57,6 +57,25 @@ expect_failure check_pending_seeds_c0 "FAIL  header_limit_seeds       c0 refill:
 expect_failure check_floorplan_wrong_pin "FAIL  pin_side               wr0_valid west" \
   python3 scripts/check_floorplan.py tests/cases/floorplan_wrong_pin.def --lef mem/rxe_sp_256x64.lef
 
+# Six macros alone on a small outline, so the macro count and scan checks
+# fail as well and each case names the utilization line
+expect_failure check_floorplan_routed_over_row \
+  "FAIL  utilization            64.90% (cells 0 um2, macros 4339 um2), 61.0 to 63.0%, missed, over the listed 64.38%" \
+  python3 scripts/check_floorplan.py tests/cases/floorplan_routed_over.def --lef mem/rxe_sp_256x64.lef --routed \
+  --pending tests/cases/pending_routed_utilization
+expect_failure check_floorplan_routed_c0_row \
+  "FAIL  utilization            64.90% (cells 0 um2, macros 4339 um2), 61.0 to 63.0%, missed, over the listed 64.50%" \
+  python3 scripts/check_floorplan.py tests/cases/floorplan_routed_over.def --lef mem/rxe_sp_256x64.lef --routed \
+  --pending tests/cases/pending_routed_utilization --key-prefix c0_
+expect_failure check_floorplan_routed_unparsed \
+  "FAIL  utilization            64.90% (cells 0 um2, macros 4339 um2), 61.0 to 63.0%, open item unparsed" \
+  python3 scripts/check_floorplan.py tests/cases/floorplan_routed_over.def --lef mem/rxe_sp_256x64.lef --routed \
+  --pending tests/cases/pending_routed_utilization_unparsed
+expect_failure check_floorplan_routed_stale \
+  "FAIL  utilization            62.50% (cells 0 um2, macros 4339 um2), 61.0 to 63.0%, met, so" \
+  python3 scripts/check_floorplan.py tests/cases/floorplan_routed_met.def --lef mem/rxe_sp_256x64.lef --routed \
+  --pending tests/cases/pending_routed_utilization
+
 cell_lef=${FLOW_HOME:-}/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
 expect_failure check_chains_broken "breaks after 1 flops at net q_7_0" \
   python3 scripts/check_chains.py tests/cases/scan_chain_broken.def --lef "$cell_lef"
@@ -81,6 +100,22 @@ expect_failure check_targets_cells_unparsed "FAIL  placed_cells             171,
 expect_failure check_targets_cells_stale "FAIL  placed_cells             84,728, limit 76,500 to 93,500 (met, so" \
   python3 scripts/check_targets.py --summary tests/cases/targets_met.json --units tests/cases/place_units_met.txt \
   --pending tests/cases/targets_pending_cells
+expect_failure check_targets_utilization_over_row "FAIL  routed_utilization       64.90%, limit 61 to 63% (missed, over the listed 64.38%)" \
+  python3 scripts/check_targets.py --summary tests/cases/targets_utilization_over.json --units tests/cases/place_units_met.txt \
+  --pending tests/cases/pending_routed_utilization
+expect_failure check_targets_utilization_c0_row "FAIL  routed_utilization       64.90%, limit 61 to 63% (missed, over the listed 64.50%)" \
+  python3 scripts/check_targets.py --summary tests/cases/targets_utilization_over.json --units tests/cases/place_units_met.txt \
+  --pending tests/cases/pending_routed_utilization --key-prefix c0_
+expect_failure check_targets_utilization_unparsed "FAIL  routed_utilization       64.90%, limit 61 to 63% (open item unparsed" \
+  python3 scripts/check_targets.py --summary tests/cases/targets_utilization_over.json --units tests/cases/place_units_met.txt \
+  --pending tests/cases/pending_routed_utilization_unparsed
+expect_failure check_targets_skew_over_row "FAIL  clk_skew_fast            75.0 ps, limit at most 60 ps (missed, over the listed 70.0 ps)" \
+  python3 scripts/check_targets.py --summary tests/cases/targets_skew_unlisted.json --units tests/cases/place_units_met.txt \
+  --pending tests/cases/targets_pending_skew
+expect_failure check_targets_insertion_below_row \
+  "FAIL  ctl_clk_insertion_slow   405.2 ps, limit 420 to 480 ps (missed, below the listed 410.0 ps)" \
+  python3 scripts/check_targets.py --summary tests/cases/targets_insertion_low.json --units tests/cases/place_units_met.txt \
+  --pending tests/cases/targets_pending_insertion
 
 expect_failure pin_table_moved "clk: input clock south M5 9.324 in the layout" \
   python3 scripts/pin_table.py tests/cases/pin_order_moved.def --check tests/cases/pin_order_clocks.csv

@@ -178,7 +178,11 @@ its own checks; sign-off figures name their run.
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 5,714 s (rxe_c0 at commit adad90e, new `--record` row in `runs/signoff.csv`); mutants 29 of 30, control 19 of 20 with one proved equivalent; lines 100% of 2,107 and branches 100% of 783 with the directed runs as extra benches | met |
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure
-and cause. There are five rows, which no sign-off check judges:
+and cause. The project's checks hold each listed miss to the figure at the
+head of its row: they fail when the measured figure is further outside the
+limit, when the row does not begin with a figure in the check's unit, and
+when the target is met while the row still stands. There are five rows,
+which no sign-off check judges:
 
 - `placed_setup_slack`, the placed setup estimate of R12, -12.4 ps on one
   input path, closed after the clock tree (`make check_pending` fails below
@@ -188,9 +192,8 @@ and cause. There are five rows, which no sign-off check judges:
   `make check_routed_c0` fail on a larger count),
 - `header_limit_seeds`, the header-limit miss of A0, B0 and B1, 1 of 80
   seeds on A0 and 5 of 80 on B1 (`make check_pending_seeds`),
-- `c0_routed_utilization`, C0's routed utilization of 64.38%, which the
-  floorplan check passes while the row is listed but does not hold to its
-  figure.
+- `c0_routed_utilization`, C0's routed utilization of 64.38%
+  (`make check_routed_c0` fails above that figure).
 
 The locked `cells` setting is the planned size of 85,000 cells, and the
 sign-off's size check allows 1.5 times it synthesized (127,500), which every
