@@ -24,6 +24,9 @@ PNR_VERSION    = $(shell $(PNR_TOOL) -version 2>/dev/null | head -1)
 # Commands of the router that OpenROAD lacks, sourced by the stages
 export PNR_HOOKS = tools/pnr_hooks.tcl
 
+# Commands of the router that the routed ECO alone calls
+export ECO_HOOKS = tools/eco_hooks.tcl
+
 # ==================================================================
 # Simulation and equivalence
 # ==================================================================
