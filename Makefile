@@ -316,17 +316,22 @@ ECO_ENABLE_SIZES   = BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUF
 ECO_ENABLE_COPIES  = 64
 ECO_BUFFER_PERCENT = 3
 
+# Hold padding of the short ends alone, off for B0 and asked for by C0's
+# closing ECO
+ECO_HOLD_MISSED_ONLY ?= 0
+
 # Buffers added by the repair that still drive a pin over the limit on the
 # extracted wires grow one size a round
 ECO_SLEW_SIZES     = BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f
 ECO_SLEW_ROUNDS    = 3
 ECO_SETTINGS       = $(ECO_SPEF_CORNERS) $(ECO_HOLD_MARGIN) $(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN) $(ECO_ENABLE_SIZES) \
-                     $(ECO_ENABLE_COPIES) $(ECO_BUFFER_PERCENT) $(ECO_SLEW_SIZES) $(ECO_SLEW_ROUNDS) $(FILL_CELLS)
+                     $(ECO_ENABLE_COPIES) $(ECO_BUFFER_PERCENT) $(ECO_SLEW_SIZES) $(ECO_SLEW_ROUNDS) $(FILL_CELLS) \
+                     missed=$(ECO_HOLD_MISSED_ONLY)
 
 eco: $(ECO_OUTPUT)/6_final.gds
 
 $(ECO_OUTPUT)/stamps/eco: FORCE
-	@$(stamp) eco/eco.tcl eco/misses.tcl $(ECO_SDC) $(ECO_INPUT)/6_final.odb $(ECO_SPEF) $(ROUTE_INPUTS) \
+	@$(stamp) eco/eco.tcl eco/misses.tcl $(ECO_HOOKS) $(ECO_SDC) $(ECO_INPUT)/6_final.odb $(ECO_SPEF) $(ROUTE_INPUTS) \
 	  -- "$(ROUTE_SETTINGS) $(ECO_SETTINGS)"
 
 # The B0 database comes with its DEF, netlist and SPEF
@@ -338,6 +343,7 @@ $(ECO_OUTPUT)/6_final.odb: $(ECO_OUTPUT)/stamps/eco
 	  ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_ENABLE_SIZES="$(ECO_ENABLE_SIZES)" \
 	  ECO_ENABLE_COPIES=$(ECO_ENABLE_COPIES) ECO_BUFFER_PERCENT=$(ECO_BUFFER_PERCENT) \
 	  ECO_SLEW_SIZES="$(ECO_SLEW_SIZES)" ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) \
+	  ECO_HOLD_MISSED_ONLY=$(ECO_HOLD_MISSED_ONLY) \
 	  $(PNR_RUN) eco/eco.tcl > $(ECO_OUTPUT)/logs/$(ECO_NAME)_eco.log 2>&1
 	@cat $(ECO_OUTPUT)/reports/$(ECO_NAME)_eco.txt
 

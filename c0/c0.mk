@@ -165,12 +165,15 @@ scan_shift_c0:
 
 # The flow's routed C0 is closed by B0's hold and transition ECO on the
 # flow's own extraction at both corners, into C0_FINAL, which is C0 as
-# signed off: the flow's repair leaves a few hold ends at the slow corner
-# a fraction of a picosecond short
-C0_FINAL            = $(C0_BUILD)/eco
-C0_ECO_SPEF         = $(C0_BUILD)/eco_spef
-C0_ECO_HOLD_MARGIN  = 0.5
-C0_ECO_SLEW_MARGIN  = 0
+# signed off: the flow's repair leaves a few hold ends a few picoseconds
+# short. Only the ends under the margin are padded, because B0's repair
+# keeps slack in hand at every end it touches, and took 2,947 buffers
+# (217 um2) for 27 short ends of R14.
+C0_FINAL                = $(C0_BUILD)/eco
+C0_ECO_SPEF             = $(C0_BUILD)/eco_spef
+C0_ECO_HOLD_MARGIN      = 1.0
+C0_ECO_SLEW_MARGIN      = 0
+C0_ECO_HOLD_MISSED_ONLY = 1
 
 .PHONY: c0_eco c0_eco_summary
 
@@ -179,6 +182,7 @@ c0_eco:
 	@for corner in $(ECO_SPEF_CORNERS); do ln -sfn ../6_final.spef $(C0_ECO_SPEF)/$$corner.spef; done
 	$(MAKE) --no-print-directory eco ECO_INPUT=$(C0_BUILD) ECO_OUTPUT=$(C0_FINAL) ECO_SPEF_DIR=$(C0_ECO_SPEF) \
 	  ECO_BEFORE=flow ECO_AFTER=C0 ECO_HOLD_MARGIN=$(C0_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(C0_ECO_SLEW_MARGIN) \
+	  ECO_HOLD_MISSED_ONLY=$(C0_ECO_HOLD_MISSED_ONLY) \
 	  OVERRIDES=$(C0_SETTINGS)
 
 # Utilization, clock and flavour figures of the closed design, with the

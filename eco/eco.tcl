@@ -12,6 +12,7 @@ set after       [expr {[info exists env(ECO_AFTER)] ? $env(ECO_AFTER) : "B0"}]
 set eco_name    [string tolower $after]
 source flow/load_corners.tcl
 source eco/misses.tcl
+source $env(ECO_HOOKS)
 
 set report $build/reports/${eco_name}_eco.txt
 set block  [ord::get_db_block]
@@ -168,8 +169,8 @@ set drivers [lsort -command {apply {{a b} { expr {[tree_level $a] - [tree_level 
 set largest [lindex $env(ECO_ENABLE_SIZES) end]
 set copies  0
 foreach driver $drivers {
-  set before [net_slew $driver]
-  if {$before <= $slew_limit} continue
+  set start_slew [net_slew $driver]
+  if {$start_slew <= $slew_limit} continue
   set start_size [get_property [get_cells $driver] ref_name]
   set sizes [lrange $env(ECO_ENABLE_SIZES) [expr {[lsearch -exact $env(ECO_ENABLE_SIZES) $start_size] + 1}] end]
   set size $start_size
@@ -181,7 +182,7 @@ foreach driver $drivers {
     }
     set_dont_touch [get_cells $driver]
   }
-  puts $out [format "scan enable %-26s %-20s %6.1f ps, as %-20s %6.1f ps" $driver $start_size $before $size [net_slew $driver]]
+  puts $out [format "scan enable %-26s %-20s %6.1f ps, as %-20s %6.1f ps" $driver $start_size $start_slew $size [net_slew $driver]]
 
   set pending [list $driver]
   while {[llength $pending] > 0} {
@@ -203,9 +204,16 @@ puts $out ""
 repair_design -slew_margin $env(ECO_SLEW_MARGIN)
 
 # Hold at the fast corner to the B0 uncertainty of the SDC and the
-# margin; the added buffers are capped below the added-cell bound
-repair_timing -hold -hold_margin $env(ECO_HOLD_MARGIN) -max_buffer_percent $env(ECO_BUFFER_PERCENT) \
-  -skip_cell_moves -skip_placing_again
+# margin; the added buffers are capped below the added-cell bound. Where
+# the stepping asks for it, only the ends under the margin are padded.
+if {!$env(ECO_HOLD_MISSED_ONLY)} {
+  repair_timing -hold -hold_margin $env(ECO_HOLD_MARGIN) -max_buffer_percent $env(ECO_BUFFER_PERCENT) \
+    -skip_cell_moves -skip_placing_again
+} elseif {[info commands repair_hold_missed] ne ""} {
+  repair_hold_missed $env(ECO_HOLD_MARGIN) $env(ECO_BUFFER_PERCENT)
+} else {
+  error "eco: hold repair of the missed ends alone needs the hook repair_hold_missed"
+}
 
 unset_dont_touch $kept
 foreach inst $tree_cells {
