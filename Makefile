@@ -82,14 +82,15 @@ ROUTE_SETTINGS  = $(DESIGN) $(THREADS) $(CORNERS) $(DONT_USE) $(SIGNAL_LAYERS) $
 CTS_SETTINGS    = $(SCAN_ENABLE_LEAF) $(SCAN_ENABLE_SPAN) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MEMORY_BUFFERS) $(CTS_MEMORY_FEEDS) $(CTS_CLUSTER_SIZE) \
                   $(CTS_CLUSTER_DIAMETER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CLOCK_GATE_CELLS) \
                   $(CTL_CLOCK_INSERTION) $(CTL_PAD_BUFFER) $(CTL_PAD_TRIM) $(CTL_PAD_TRIM_COUNT) \
-                  $(MACRO_HALO) $(CLOCK_NDR_WIDTH) $(CLOCK_NDR_SPACING)
+                  $(MACRO_HALO) $(CLOCK_NDR_WIDTH) $(CLOCK_NDR_SPACING) $(CTS_SETUP_MARGIN)
 FINISH_SETTINGS = $(FILL_CELLS)
 
 $(STAMPS)/cts: $(BUILD)/3_2_detail_place.odb FORCE
 	@$(stamp) flow/cts.tcl $(BUILD)/3_2_detail_place.odb $(ROUTE_INPUTS) -- "$(ROUTE_SETTINGS) $(CTS_SETTINGS)"
 
 $(STAMPS)/global_route: $(BUILD)/4_1_cts.odb FORCE
-	@$(stamp) flow/global_route.tcl $(BUILD)/4_1_cts.odb $(ROUTE_INPUTS) -- "$(ROUTE_SETTINGS) $(ROUTE_ADJUSTMENT)"
+	@$(stamp) flow/global_route.tcl $(BUILD)/4_1_cts.odb $(ROUTE_INPUTS) -- "$(ROUTE_SETTINGS) $(ROUTE_ADJUSTMENT) \
+	  $(GLOBAL_ROUTE_SETUP_REPAIR)"
 
 $(STAMPS)/detail_route: $(BUILD)/5_1_global_route.odb FORCE
 	@$(stamp) flow/detail_route.tcl $(BUILD)/5_1_global_route.odb $(ROUTE_INPUTS) $(KIT)/rcx_patterns.rules \
@@ -319,6 +320,7 @@ ECO_BUFFER_PERCENT = 3
 # Hold padding of the short ends alone, off for B0 and asked for by C0's
 # closing ECO
 ECO_HOLD_MISSED_ONLY ?= 0
+ECO_HOLD_REMOVE_SLACK ?=
 
 # Buffers added by the repair that still drive a pin over the limit on the
 # extracted wires grow one size a round
@@ -326,7 +328,7 @@ ECO_SLEW_SIZES     = BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f
 ECO_SLEW_ROUNDS    = 3
 ECO_SETTINGS       = $(ECO_SPEF_CORNERS) $(ECO_HOLD_MARGIN) $(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN) $(ECO_ENABLE_SIZES) \
                      $(ECO_ENABLE_COPIES) $(ECO_BUFFER_PERCENT) $(ECO_SLEW_SIZES) $(ECO_SLEW_ROUNDS) $(FILL_CELLS) \
-                     missed=$(ECO_HOLD_MISSED_ONLY)
+                     missed=$(ECO_HOLD_MISSED_ONLY) remove=$(ECO_HOLD_REMOVE_SLACK)
 
 eco: $(ECO_OUTPUT)/6_final.gds
 
@@ -343,7 +345,7 @@ $(ECO_OUTPUT)/6_final.odb: $(ECO_OUTPUT)/stamps/eco
 	  ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_ENABLE_SIZES="$(ECO_ENABLE_SIZES)" \
 	  ECO_ENABLE_COPIES=$(ECO_ENABLE_COPIES) ECO_BUFFER_PERCENT=$(ECO_BUFFER_PERCENT) \
 	  ECO_SLEW_SIZES="$(ECO_SLEW_SIZES)" ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) \
-	  ECO_HOLD_MISSED_ONLY=$(ECO_HOLD_MISSED_ONLY) \
+	  ECO_HOLD_MISSED_ONLY=$(ECO_HOLD_MISSED_ONLY) ECO_HOLD_REMOVE_SLACK="$(ECO_HOLD_REMOVE_SLACK)" \
 	  $(PNR_RUN) eco/eco.tcl > $(ECO_OUTPUT)/logs/$(ECO_NAME)_eco.log 2>&1
 	@cat $(ECO_OUTPUT)/reports/$(ECO_NAME)_eco.txt
 

@@ -168,12 +168,16 @@ scan_shift_c0:
 # signed off: the flow's repair leaves a few hold ends a few picoseconds
 # short. Only the ends under the margin are padded, because B0's repair
 # keeps slack in hand at every end it touches, and took 2,947 buffers
-# (217 um2) for 27 short ends of R14.
-C0_FINAL                = $(C0_BUILD)/eco
-C0_ECO_SPEF             = $(C0_BUILD)/eco_spef
-C0_ECO_HOLD_MARGIN      = 1.0
-C0_ECO_SLEW_MARGIN      = 0
-C0_ECO_HOLD_MISSED_ONLY = 1
+# (217 um2) for 27 short ends of R14. Hold buffers placed on estimated
+# wires that the extraction shows are not needed come out first, while
+# the slack through each stays 4 ps above its own delay: on R14 a third
+# of the flow's 5,700 hold buffers stood on paths over 20 ps in hand.
+C0_FINAL                 = $(C0_BUILD)/eco
+C0_ECO_SPEF              = $(C0_BUILD)/eco_spef
+C0_ECO_HOLD_MARGIN       = 1.0
+C0_ECO_SLEW_MARGIN       = 0
+C0_ECO_HOLD_MISSED_ONLY  = 1
+C0_ECO_HOLD_REMOVE_SLACK = 4
 
 .PHONY: c0_eco c0_eco_summary
 
@@ -182,7 +186,7 @@ c0_eco:
 	@for corner in $(ECO_SPEF_CORNERS); do ln -sfn ../6_final.spef $(C0_ECO_SPEF)/$$corner.spef; done
 	$(MAKE) --no-print-directory eco ECO_INPUT=$(C0_BUILD) ECO_OUTPUT=$(C0_FINAL) ECO_SPEF_DIR=$(C0_ECO_SPEF) \
 	  ECO_BEFORE=flow ECO_AFTER=C0 ECO_HOLD_MARGIN=$(C0_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(C0_ECO_SLEW_MARGIN) \
-	  ECO_HOLD_MISSED_ONLY=$(C0_ECO_HOLD_MISSED_ONLY) \
+	  ECO_HOLD_MISSED_ONLY=$(C0_ECO_HOLD_MISSED_ONLY) ECO_HOLD_REMOVE_SLACK=$(C0_ECO_HOLD_REMOVE_SLACK) \
 	  OVERRIDES=$(C0_SETTINGS)
 
 # Utilization, clock and flavour figures of the closed design, with the

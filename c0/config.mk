@@ -36,6 +36,17 @@ export SLEW_MARGIN  = 0
 # itself: at 0.5 ps under it the flow ended with one end at -0.7 ps
 ROUTED_HOLD_MARGIN  = 0
 
+# The setup repair after the tree gives back the 7 ps that it keeps in
+# hand for wires to come, since C0's routed slack came out above the
+# tree's (R14: +11.5 ps after the tree, +12.6 ps routed). Global routes
+# get no setup repair, because their estimate reads far later than the
+# extraction (R14: -91 ps there, -18 ps on the first extraction of the
+# routes), and the repair on extracted wires closes the misses that are
+# real (R15: from -94.6 ps to +4.6 ps in two rounds). With the first alone
+# the repair on the global routes spent 0.4% of area (trial R15a, 64.20%).
+export CTS_SETUP_MARGIN          = -7
+export GLOBAL_ROUTE_SETUP_REPAIR = 0
+
 # ==================================================================
 # Floorplan
 # ==================================================================

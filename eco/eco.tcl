@@ -71,6 +71,32 @@ foreach inst [$block getInsts] {
     lappend tree_cells $inst
   }
 }
+# ==================================================================
+# Hold buffers without need
+# ==================================================================
+
+# Where the stepping asks for it, hold buffers that the repairs before
+# detailed routing placed on estimated wires come out one at a time,
+# largest hold slack first, while the slack through each stays the given
+# margin (ps) above its own delay at the fast corner. The hold repair
+# below pads whatever the removal left short.
+set taken_out 0
+if {$env(ECO_HOLD_REMOVE_SLACK) ne ""} {
+  set candidates {}
+  foreach inst [get_cells -quiet hold*] {
+    set name [get_full_name $inst]
+    lappend candidates [list $name [get_property [get_pins $name/Y] slack_min]]
+  }
+  foreach item [lsort -real -decreasing -index 1 $candidates] {
+    set name  [lindex $item 0]
+    set slack [get_property [get_pins $name/Y] slack_min]
+    set delay [expr {[get_property [get_pins $name/Y] arrival_min] - [get_property [get_pins $name/A] arrival_min]}]
+    if {$slack - $delay < $env(ECO_HOLD_REMOVE_SLACK)} continue
+    remove_buffers [list $name]
+    incr taken_out
+  }
+}
+
 set kept [get_cells *]
 set_dont_touch $kept
 
@@ -294,6 +320,7 @@ dict for {name net} $touched {
   unroute $net
 }
 puts $out ""
+puts $out [format "%-28s %8d" "hold buffers taken out" $taken_out]
 puts $out [format "%-28s %8d" "cells added" $added]
 puts $out [format "%-28s %8d" "cells moved or resized" $changed]
 puts $out [format "%-28s %8d" "nets routed again" [dict size $touched]]

@@ -219,6 +219,11 @@ PLACE_SLEW_MARGIN          ?= $(SLEW_MARGIN)
 # Hold margin of the repair on extracted wires after detailed routing
 ROUTED_HOLD_MARGIN         ?= $(HOLD_MARGIN)
 
+# Setup margin of the repair after the tree, in ps, and setup repair on
+# the global routes
+export CTS_SETUP_MARGIN          ?= 0
+export GLOBAL_ROUTE_SETUP_REPAIR ?= 1
+
 # ==================================================================
 # Routing and finish
 # ==================================================================

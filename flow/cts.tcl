@@ -420,9 +420,15 @@ puts "Scan enable leaves stretched by the tree: $stretched, split with $added mo
 read_sdc $env(SDC_FILE)
 estimate_parasitics -placement
 
-# Margins leave the later hold and slew change little to add
+# Margins leave the later hold and slew change little to add. A setup
+# margin under 0 gives back what the repair keeps in hand for wires to
+# come, where the routed slack follows this stage's closely.
 repair_design -slew_margin $env(SLEW_MARGIN)
-repair_timing -setup
+if {$env(CTS_SETUP_MARGIN) == 0} {
+  repair_timing -setup
+} else {
+  repair_timing -setup -setup_margin $env(CTS_SETUP_MARGIN)
+}
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 
 detailed_placement

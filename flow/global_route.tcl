@@ -29,8 +29,12 @@ global_route -congestion_iterations 100 -verbose -congestion_report_file $conges
 
 estimate_parasitics -global_routing
 
+# Setup can be left to the repair on extracted wires, where the
+# estimate on global routes reads much later than the extraction
 repair_design -slew_margin $env(SLEW_MARGIN)
-repair_timing -setup
+if {$env(GLOBAL_ROUTE_SETUP_REPAIR)} {
+  repair_timing -setup
+}
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
