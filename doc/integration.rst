@@ -889,48 +889,48 @@ control holds only first beats, so 256-byte split frames are accepted at
 one beat a cycle. Its netlist, clock tree and placement are its
 own, so its timing models, parasitics and power differ from B1's and are
 taken from its own views. Its figures are shown below, from its flow
-with the closing ECO (run R14) and its own checks, and from its whole
-sign-off (run rxe_c0 at commit adad90e, SIGNOFF PASS).
+with the closing ECO (run R15) and its own checks, and from its whole
+sign-off (run rxe_c0 at commit 50119b7, SIGNOFF PASS).
 
 .. list-table::
    :header-rows: 1
    :widths: 44 26 30
 
    * - Figure
-     - C0 of R14
+     - C0 of R15
      - Bound
    * - Setup, slow corner (ps, ECO report)
-     - +0.9
+     - +4.6
      - 0 or more
    * - Hold, fast corner, 10 ps uncertainty (ps, ECO report)
-     - +2.3
+     - +2.2
      - 0 or more
    * - Setup and hold at sign-off, worst of both modes (ps, rxe_c0)
-     - +4.7, +2.6
+     - +14.0, +1.4
      - 0 or more
    * - Worst data-pin transition (ps, rxe_c0)
-     - 111.6
+     - 108.3
      - 120
    * - Static drop, VDD and VSS (rxe_c0)
-     - 1.12%, 1.19%
+     - 1.07%, 1.29%
      - 3%
    * - Power, workload run at TT (mW, rxe_c0)
-     - 163.2
+     - 162.6
      - a figure
    * - clk insertion and skew, slow (ps)
-     - 332.7, 54.3
+     - 327.4, 54.6
      - 380, 60
    * - ctl_clk insertion, slow (ps)
-     - 450.6
+     - 450.0
      - 450 within 30
    * - Utilization
-     - 64.38%
+     - 63.79%
      - 62% within one point, missed
    * - Hold buffers, share of cell area
-     - 8,839, 2.86%
+     - 3,685, 1.27%
      - under 7%
    * - SLVT share
-     - 11.49%
+     - 10.95%
      - at most 28%
    * - Pin table
      - equal to A0's
@@ -951,7 +951,7 @@ The following items are open at R12 and its steppings.
   beats that cannot start a frame (section 12). C0 has none of the three.
 - Every stepping places about 122,000 to 124,000 cells at ``LANES`` = 2,
   over the planned size of about 85,000 placed cells within 10%.
-- C0 routes at 64.38% utilization, over the 63% that the outline allows
+- C0 routes at 63.79% utilization, over the 63% that the outline allows
   for the plan's 62% within one point. B0 stands at 63.21%.
 - ``LANES`` = 3 and 4 meet neither the start rate nor the header limit
   (section 7), and only ``LANES`` = 2 has been built and checked.

@@ -15,8 +15,8 @@ from R8 on; routed slack is on extracted wires with propagated clocks.
 Overflow is that of global routing, which detailed routing then cleared.
 A record of each run that decided something follows the table. The file
 ``signoff.csv`` beside it is written by the sign-off command's ``--record``
-option, from the whole sign-off runs of R12 (A0), of its B0 and B1 steppings and of
-R13 and R14 (C0).
+option and holds the latest whole sign-off of each stepping: R12 (A0), its
+B0 and B1 steppings, and R15 (C0).
 
 .. list-table::
    :header-rows: 1
@@ -261,6 +261,36 @@ R13 and R14 (C0).
      - 0
      - 104,923 / 123,845, 142,666 routed
      - r14_c0_ports.rst
+   * - R15a
+     - trial: R14's placement, the tree's setup repair 7 ps lower, closing ECO padding only ends under 1 ps
+     - routed, closing ECO
+     - +10.2 (ECO report)
+     - 0
+     - +1.5 (ECO report)
+     - 232
+     - 0
+     - 104,923 / 123,845 (utilization 64.20%)
+     - r15_c0_area.rst
+   * - R15b
+     - trial: R15a without setup repair on the global routes
+     - routed, closing ECO
+     - +4.6 (ECO report)
+     - 0
+     - +2.2 (ECO report)
+     - 366
+     - 0
+     - 104,923 / 123,845 (utilization 63.99%)
+     - r15_c0_area.rst
+   * - R15
+     - C0's flow: R15b with the closing ECO also taking out hold buffers that the extraction shows are not needed
+     - routed, GDS, whole sign-off (SIGNOFF PASS, rxe_c0)
+     - +11.0 (flow), +4.6 (ECO report), +14.0 (sign-off)
+     - 0
+     - +2.2 (10 ps uncertainty, ECO report), +1.4 (sign-off)
+     - 366
+     - 0
+     - 104,923 / 123,845, 137,096 routed
+     - r15_c0_area.rst
 
 R8: scan chains and the scan-enable tree
 ========================================

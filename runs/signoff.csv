@@ -64,16 +64,16 @@ rxe_c0,bench_start_rate_mixed_pct,100
 rxe_c0,bench_start_rate_pct,100
 rxe_c0,bench_start_rate_tcp_pct,100
 rxe_c0,bench_start_rate_unsplit_pct,100
-rxe_c0,cell_area_um2,23405.4
+rxe_c0,cell_area_um2,22950.5
 rxe_c0,core_area_um2,77083.5
 rxe_c0,die_area_um2,79511.3
 rxe_c0,excepted_endpoints,8
 rxe_c0,exceptions,4
-rxe_c0,hold_slack_ns,0.002565
+rxe_c0,hold_slack_ns,0.001359
 rxe_c0,max_delays_ns,0.7407
 rxe_c0,period_ns,0.7407
-rxe_c0,power_mw,163.161
-rxe_c0,setup_slack_ns,0.004724
+rxe_c0,power_mw,162.613
+rxe_c0,setup_slack_ns,0.014046
 rxe_c0,synth_cells,104923
 rxe_c0,timed_endpoints,127622
-rxe_c0,wire_length_um,1.40376e+06
+rxe_c0,wire_length_um,1.39477e+06

@@ -48,12 +48,14 @@ edge, and the ingress forms its admission hold and skid room for each
 value of `rx_tvalid` and `rx_tlast` (`c0/c0_rtl.patch`). It is laid out by
 its own flow settings (`c0/config.mk`) on A0's outline, memories, bump pads
 and pins, and closed by B0's hold and transition ECO as the flow's last
-stage (run R14, record [runs/r14_c0_ports.rst](runs/r14_c0_ports.rst)).
-C0 is **signed off**: its whole sign-off gave SIGNOFF PASS for `rxe_c0` (29 checks passed, the lock check included, 95 min, at commit adad90e; see the C0 table below), with its utilization and size open. It meets the header limit in `+test=held_flush` (19 cycles on
+stage, which for C0 first takes out the hold buffers that the extraction
+shows are not needed and then pads only the short ends (run R15, record
+[runs/r15_c0_area.rst](runs/r15_c0_area.rst)).
+C0 is **signed off**: its whole sign-off gave SIGNOFF PASS for `rxe_c0` (29 checks passed, the lock check included, 110 min, on R15 at commit 50119b7; see the C0 table below), with its utilization and size open. It meets the header limit in `+test=held_flush` (19 cycles on
 A0's and B1's RTL) and in 400 of 400 seeds of `+test=refill`, and the
 three port runs `+test=ctl_withdraw`, `+test=split_rate` and
 `+test=pause_last`, which fail on A0's and B1's RTL. Its routed
-utilization of 64.38% misses the 61 to 63% window and is open as
+utilization of 63.79% misses the 61 to 63% window and is open as
 `c0_routed_utilization`.
 
 **Release 2.0** is commit fe06046: A0, B0 and B1 as in release 1.1, and
@@ -67,7 +69,7 @@ the project checkout's build of the same scripts, and the rows that
 sign-off is not part of it (`make signoff_b1`, last run for release 1.1).
 The run is recorded in [runs/r13_release_2_0.rst](runs/r13_release_2_0.rst).
 Release 2.0's C0 is R13, without the port mends, and was signed off under
-the earlier locked size ceiling of 170,000 cells. The mended C0 (R14) and
+the earlier locked size ceiling of 170,000 cells. The mended C0 (R15) and
 the locked planned size of 85,000 cells are not yet in a release: `make
 signoff` has not been run on them from a fresh clone.
 
@@ -156,10 +158,10 @@ release check of commit e9465e7 and in the first B1 sign-off.
 | Release check | `make signoff` from a fresh clone, A0, B0 and B1, well inside six hours | SIGNOFF PASS for all three and 27 of 27 steps in 4 h 56 min at commit e9465e7 (sign-offs 5,221 s, 5,244 s and 6,395 s, one after another because one peaks at 36 GB of the machine's 47 GB) | met, with 64 min to spare |
 | Release 2.0 check | `make signoff` from a fresh clone, A0, B0 and C0 signed off, within six hours | SIGNOFF PASS for `rxe`, `rxe_c0` and `rxe_b0` and 33 of 33 steps in 5 h 21 min at commit fe06046 (sign-offs 5,945 s, 6,504 s and 5,919 s, one after another) | met |
 
-The C0 figures below come from run R14 (C0's flow at commit 50667af) and
+The C0 figures below come from run R15 (C0's flow at commit 50119b7) and
 its own checks; sign-off figures name their run.
 
-| C0 figure | Specification or bound | C0 (`make c0_route`, R14) | State |
+| C0 figure | Specification or bound | C0 (`make c0_route`, R15) | State |
 |---|---|---|---|
 | Header window to header write | at most 18 cycles at `LANES` = 2 | 18 in `+test=held_flush` (A0 and B1 19), 18 in `+test=held_flush_one`, 0 late of 400 refill seeds (`make held_flush held_flush_bad seeds_refill_c0`) | met |
 | AXI4-Lite transfer | only at an edge with valid and ready high | no withdrawn access carried out or answered at four phases of the `ctl_rst_n` fall; A0's and B1's RTL 16 errors (`make ctl_withdraw ctl_withdraw_bad`) | met |
@@ -169,13 +171,13 @@ its own checks; sign-off figures name their run.
 | Three and four lanes | listed miss | late headers in 5 of 12 runs, worst 20 and 23 cycles, `start_rate_pct` 69.0 and 54.2 (`make lanes_c0`) | missed, as B1 |
 | Placed cells | about 85,000 within 10% | 123,845 placed (45.7% over), 104,923 synthesized | missed, listed |
 | Floorplan against A0 | outline, pins, memories, pads | 47 of 47 memories, 98 of 98 pads, 2,187 pins equal (`make check_routed_c0`, `make handoff_c0`) | met |
-| Setup, hold, transition | 22 ps and 5% OCV; 10 ps hold; 120 ps data, 80 ps clock | +4.7 ps slow, +2.6 ps fast in both modes, worst data pin 111.6 ps (rxe_c0 at adad90e); flow: +0.9 ps, +2.3 ps, no pin over (closing ECO's extraction) | met |
-| IR drop, power | at most 3% a rail; about 115 mW estimated | VDD 1.12%, VSS 1.19%; 163.2 mW (rxe_c0 at adad90e) | met; power a figure |
-| Clock | clk 380 ps, skew 60 ps; ctl_clk 450 within 30 | 332.7 ps, 54.3 ps slow, 36.3 ps fast; 450.6 ps | met |
-| Utilization | 62% within 1 point | 64.38% | missed, listed |
-| Hold buffers, SLVT | under 7%, at most 28% | 2.86%, 11.49% | met |
+| Setup, hold, transition | 22 ps and 5% OCV; 10 ps hold; 120 ps data, 80 ps clock | +14.0 ps slow, +1.4 ps fast in both modes, worst data pin 108.3 ps (rxe_c0 at 50119b7); flow: +4.6 ps, +2.2 ps, no pin over (closing ECO's extraction) | met |
+| IR drop, power | at most 3% a rail; about 115 mW estimated | VDD 1.07%, VSS 1.29%; 162.6 mW (rxe_c0 at 50119b7) | met; power a figure |
+| Clock | clk 380 ps, skew 60 ps; ctl_clk 450 within 30 | 327.4 ps, 54.6 ps slow, 38.2 ps fast; 450.0 ps | met |
+| Utilization | 62% within 1 point | 63.79% (R14 64.38%) | missed, listed |
+| Hold buffers, SLVT | under 7%, at most 28% | 1.27%, 10.95% | met |
 | Equivalence | routed netlist equals C0's RTL | proved (`make equiv_c0`) | met |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 5,714 s (rxe_c0 at commit adad90e, new `--record` row in `runs/signoff.csv`); mutants 29 of 30, control 19 of 20 with one proved equivalent; lines 100% of 2,107 and branches 100% of 783 with the directed runs as extra benches | met |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 6,623 s (rxe_c0 on R15 at commit 50119b7, new `--record` row in `runs/signoff.csv`); mutants 29 of 30, control 19 of 20 with one proved equivalent; lines 100% of 2,107 and branches 100% of 783 with the directed runs as extra benches | met |
 
 Every open item stands in [signoff/pending](signoff/pending) with its figure
 and cause. The project's checks hold each listed miss to the figure at the
@@ -192,7 +194,7 @@ which no sign-off check judges:
   `make check_routed_c0` fail on a larger count),
 - `header_limit_seeds`, the header-limit miss of A0, B0 and B1, 1 of 80
   seeds on A0 and 5 of 80 on B1 (`make check_pending_seeds`),
-- `c0_routed_utilization`, C0's routed utilization of 64.38%
+- `c0_routed_utilization`, C0's routed utilization of 63.79%
   (`make check_routed_c0` fails above that figure).
 
 The locked `cells` setting is the planned size of 85,000 cells, and the
@@ -272,6 +274,16 @@ project measures them:
   sign-off, because with both corners loaded it picks another reference
   register for the input budgets (record
   [runs/r11_hold_clock.rst](runs/r11_hold_clock.rst)).
+- C0's closing ECO takes out a hold buffer on the timing of its own
+  session, where the joined net keeps the parasitics of its old route
+  until it is routed again. The ECO's extraction after routing is the
+  judge (R15: hold +2.2 ps, sign-off +1.4 ps), and the ECO pads only
+  before routing, so an end that came out short after it would stay
+  short until the next run.
+- The closing ECO's extraction reads setup about 6 ps worse than the
+  flow's finish on the same routes (R15b: +11.0 ps against +4.6 ps with no
+  cell changed), and the sign-off reads between the two on R14 (+12.6,
+  +0.9 and +4.7 ps).
 - Memory timing, area and power rest on generated, typical-only views, and
   `fakeram7_256x32` is an empty cell in the GDS.
 
