@@ -170,8 +170,8 @@ scan_shift_c0:
 # keeps slack in hand at every end it touches, and took 2,947 buffers
 # (217 um2) for 27 short ends of R14. Hold buffers placed on estimated
 # wires that the extraction shows are not needed come out first, while
-# the slack through each stays 4 ps above its own delay: on R14 a third
-# of the flow's 5,700 hold buffers stood on paths over 20 ps in hand.
+# the slack through each stays 4 ps above its own delay: half of the
+# flow's hold buffers stand on paths with over 20 ps in hand.
 C0_FINAL                 = $(C0_BUILD)/eco
 C0_ECO_SPEF              = $(C0_BUILD)/eco_spef
 C0_ECO_HOLD_MARGIN       = 1.0

@@ -42,8 +42,7 @@ ROUTED_HOLD_MARGIN  = 0
 # get no setup repair, because their estimate reads far later than the
 # extraction (R14: -91 ps there, -18 ps on the first extraction of the
 # routes), and the repair on extracted wires closes the misses that are
-# real (R15: from -94.6 ps to +4.6 ps in two rounds). With the first alone
-# the repair on the global routes spent 0.4% of area (trial R15a, 64.20%).
+# real (R15: from -94.6 ps to +4.6 ps in two rounds).
 export CTS_SETUP_MARGIN          = -7
 export GLOBAL_ROUTE_SETUP_REPAIR = 0
 
