@@ -243,4 +243,6 @@ C0's new row to ``runs/signoff.csv``.
 Not run for R15: the release check (``make signoff`` from a fresh clone)
 and the whole sign-offs of B0 and B1, whose designs R15 does not change.
 A0's flow takes the new settings at their old values, which give the
-same commands, and was not run again here.
+same commands; a dry run of CI in a fresh clone of commit 2245932 rebuilt
+it to a routed DEF equal to R12's, and C0's flow and closing ECO to DEFs
+equal to R15's.

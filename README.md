@@ -304,10 +304,11 @@ planted overflow, the planted cases of the B1 ECO checks, and B1's function
 sign-off. Two more lanes run C0: its benches, directed runs and port runs
 (each port run also failing on A0's and B1's RTL), its function sign-off, and its flow through the closing ECO with the early check, the
 proof of its routed netlist and its own checks against A0's floorplan.
-A dry run of CI in a fresh clone of commit e273ba9 with an empty HOME
-passed 33 of 33 steps in 1,618 s (27 min, package installation included),
-inside the 30 minutes aimed at; its routed DEFs of A0 and C0 equal the
-checkout's builds.
+A dry run of CI in a fresh clone of commit 2245932 (the code of R15;
+later commits change documents and comments only) with an empty HOME
+passed 33 of 33 steps in 1,613 s (27 min, package installation included),
+inside the 30 minutes aimed at. Its routed DEF of A0 equals R12's, the one
+signed off, and those of C0's flow and closing ECO equal R15's.
 `make signoff` rebuilds every stage, makes B0, B1 and C0, runs the whole
 sign-off command on A0, B0 and C0, B1's ECO checks, proofs and benches,
 every own check and the hand-off. It takes hours and runs outside CI; B1's
