@@ -280,6 +280,10 @@ project measures them:
   judge (R15: hold +2.2 ps, sign-off +1.4 ps), and the ECO pads only
   before routing, so an end that came out short after it would stay
   short until the next run.
+- The sign-off's own equivalence step on R15 passed with 28 of 92,295
+  compare points (Toeplitz sum registers of lane 0) resting on 20,000
+  random cycles rather than a proof; the project's `make equiv_c0` proves
+  the routed netlist equal to C0's RTL in full.
 - The closing ECO's extraction reads setup about 6 ps worse than the
   flow's finish on the same routes (R15b: +11.0 ps against +4.6 ps with no
   cell changed), and the sign-off reads between the two on R14 (+12.6,
